@@ -10,4 +10,6 @@ export PRE_CTS_TCL = $(cts_scripts)/clock_tree_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(cts_scripts)/clock_tree_repair.tcl
 export FUNCTIONAL_SDC = $(abspath $(cts_scripts)/../constraints/func.sdc)
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to 20 ps: routing took about 6 ps of the margin at FF, and a top that times the block
+# flat reads hold a few ps worse than the block alone.
+export HOLD_SLACK_MARGIN = 20

@@ -23,6 +23,11 @@ SHORT_ROW = 14.0
 # eight rows, so that macros flush with the core edge keep their M4 pins on track
 MARGIN = 2.16
 
+# The outline was frozen with the RTL. It was derived once, by the steps below, from the SPAN 16
+# netlist at 54% utilization and aspect 1.5 (see the plan, Floorplan), and is held from then on:
+# a changed netlist changes the starting utilization, which is reported, and never the outline.
+FROZEN_DIE = (142.722, 95.040)
+
 # a gap between the two macros of a column, 20 M4 tracks and too thin for a row
 TABLE_GAP = 0.96
 QUEUE_GAP = 1.08
@@ -218,6 +223,7 @@ def main():
     print(f"free core needed at {UTILIZATION:.0%}: ({cell_area:.1f} + {macro_area:.1f}) / {UTILIZATION} = {area_needed:.1f} um2")
 
     # outline
+    # The derivation is repeated for the record, and the frozen outline is used.
     # A keep-out side that is a whole number of rows puts both of its inner edges on the site grid.
     height = solve_die_height(area_needed)
     core_height = snap_near(height - 2 * MARGIN, ROW_HEIGHT)
@@ -226,6 +232,16 @@ def main():
     keepout_core = (side - MARGIN) ** 2
     core_width = snap_near((area_needed + keepout_core) / core_height, SITE_WIDTH)
     die_width = core_width + 2 * MARGIN
+    print(f"outline derived from this netlist: {die_width:.3f} x {die_height:.3f} um")
+    die_width, die_height = FROZEN_DIE
+    core_height = die_height - 2 * MARGIN
+    core_width = die_width - 2 * MARGIN
+    side = snap_up(KEEPOUT_FRACTION * die_height, ROW_HEIGHT)
+    keepout_core = (side - MARGIN) ** 2
+    if abs(core_height / ROW_HEIGHT - round(core_height / ROW_HEIGHT)) > 1e-6 or \
+            abs(core_width / SITE_WIDTH - round(core_width / SITE_WIDTH)) > 1e-6:
+        sys.exit("floorplan: the frozen core is off the row and site grid")
+    print(f"outline frozen with the RTL: {die_width:.3f} x {die_height:.3f} um")
     keepout_x = die_width - side
     keepout_y = die_height - side
 
@@ -233,12 +249,11 @@ def main():
     free_core = core_width * core_height - keepout_core
     utilization = (cell_area + macro_area) / free_core
 
-    print(f"die height from the quadratic: {height:.3f} um, snapped to {core_height / ROW_HEIGHT:.0f} rows: {die_height:.3f} um")
+    print(f"die height from the quadratic: {height:.3f} um")
     print(f"keep-out side: {die_height:.3f} / 4 = {KEEPOUT_FRACTION * die_height:.3f} um, {side / ROW_HEIGHT:.0f} rows: {side:.3f} um")
-    print(f"core width: ({area_needed:.1f} + {keepout_core:.1f}) / {core_height:.2f} = {core_width:.3f} um")
     print(f"die: {die_width:.3f} x {die_height:.3f} um, aspect {die_width / die_height:.4f}")
     print(f"core: {core_width:.3f} x {core_height:.3f} um, {free_core:.1f} um2 free of the keep-out")
-    print(f"utilization: {cell_area + macro_area:.1f} / {free_core:.1f} = {100 * utilization:.2f}%")
+    print(f"starting utilization: {cell_area + macro_area:.1f} / {free_core:.1f} = {100 * utilization:.2f}%")
 
     # east region for the interpolator, at the same density as the whole core
     areas = unit_areas(instances, cells, set(lef_sizes))

@@ -3,9 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned 49,000 cells as placed; the ceiling is twice that,
-# since synthesis settings alone move the count by half
-cells = 98000
+# about 35,000 cells as placed at SPAN 16, the estimate after trial synthesis;
+# the ceiling is twice that, since synthesis settings alone move the count by half
+cells = 70000
 
 [limits]
 ir_drop_pct = 3.0
@@ -92,3 +92,9 @@ min = 2.0
 figure = "sample_rate_gsps"
 value = "bench_samples_per_cycle / period_ns"
 min = 2.2
+
+# outline frozen with the RTL: 142.722 x 95.040 um, 1.5:1 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 13500
+max = 13570
