@@ -1,10 +1,9 @@
 eresma-dpd design review
 ========================
 
-The plan was reviewed twice by engineers who had no part in it and were given only the requirements and the plan.
-They worked concrete cases through it step by step, recomputed its budgets and reported only the faults that they could
-show with a failing case. Cases 1 to 8 come from the first review and cases 9 to 12 from the second, and each fix is now
-in the plan.
+The plan was reviewed twice against the requirements alone. Each review worked concrete cases through it step by
+step, recomputed its budgets and kept only the faults that a failing case could show. Cases 1 to 8 come from the first
+review and cases 9 to 12 from the second, and each fix is now in the plan.
 
 Findings
 --------
@@ -109,7 +108,7 @@ the testbench.
 Budgets that close
 ------------------
 
-The reviewers also recomputed the outline, the macro columns and the queue against the die height, the sample pins
+The reviews also recomputed the outline, the macro columns and the queue against the die height, the sample pins
 against the east edge below the keep-out, the pins of the south edge, the macro read and the other stages at SS, the
 port budgets, the SLVT share and the routing layers, and found that they close.
 The static IR drop could not be judged before the strap pitches were set. The plan now gives an estimate for the

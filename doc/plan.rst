@@ -756,8 +756,8 @@ Verification
 A bit-exact Python reference model of the datapath and the adaptation is written from Interface and this plan. A
 generator drives it through the program of each run and writes the program and the expected sample pairs to
 ``tests/cases``.
-The self-checking SystemVerilog testbench (``dpd_tb``) is written from the same documents by an engineer other than the
-RTL's author. It plays the program selected by ``+test=NAME`` and checks the block in two ways. The sample pairs of the
+The self-checking SystemVerilog testbench (``dpd_tb``) is written from the same documents, independently of the RTL.
+It plays the program selected by ``+test=NAME`` and checks the block in two ways. The sample pairs of the
 cycles that the program marks are compared with the pairs of the Python model, each at its fixed latency. Sample pairs,
 ``error_tready`` and register reads are also compared, cycle by cycle, with a reference model inside the testbench,
 except where Interface leaves them open. That model follows every outcome that Interface allows, such as an access
@@ -825,8 +825,21 @@ number of cycles from the first acceptance to the last, inclusive. The specifica
 
 A script of the project checks the placed design against the floorplan and scan targets of this plan: the outline and
 utilization, the keep-out, the pin sides, the macro sites, the scan flops and chains, the routing layers and the bit
-slices. A scan shift simulation through every chain and a four-state simulation in which no control output is unknown
-after reset are planned.
+slices. A scan shift simulation runs through every chain of the routed netlist.
+
+The four-state simulation (Icarus, ``make four-state``) starts every register unknown, holds both resets for their
+minimum and offers symbols from the release of ``rst_n``. It then reads reset values, loads four table entries and
+writes every coefficient nonzero, so that an unknown anywhere in the filter reaches ``sample_tdata``. The run fails if
+a control output is unknown after reset, if ``sample_tdata`` is unknown while ``sample_tvalid`` is high (from its first
+cycle on), or if ``reg_rdata`` is unknown while ``reg_ack`` is high. It also fails if ``sample_tvalid`` never rises or
+no nonzero sample comes out, because the check would then have judged nothing. The coefficient registers with their
+reset removed (``tests/four_state/coefficient_reset.patch``) make it fail on the first cycle of ``sample_tvalid``.
+
+The mutant that removes the reset of the interpolator's delay line still survives. The four-state run passes on it,
+whether the line shifts or holds during reset. Every coefficient is 0 after a compute reset until a ``COEF`` write,
+which the register port cannot make within its 64-cycle quiet window, and by then the line has been refilled from
+slots after the reset. Until then a zero coefficient also masks an unknown point in four-state simulation, because its
+Booth digits select no multiple.
 
 Status
 ------

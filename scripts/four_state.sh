@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 set -euo pipefail
-cd "$(dirname "$0")/.."
-
-rtl=${1:-rtl}
+root=$(cd "$(dirname "$0")/.." && pwd)
+rtl=$(realpath -m "${1:-$root/rtl}")
+cd "$root"
 work=${FOUR_STATE_WORK:-build/four_state}
 
 fail() {
@@ -23,10 +23,11 @@ done
 models=(models/*.sv)
 mkdir -p "$work"
 
-# icarus 13 cannot elaborate the interpolator (function output ports, variable indices into packed arrays). slang
-# reads the RTL as synthesis does and yosys writes it back with its processes kept, which leaves if and case with
-# their four-state meaning.
-yosys -q -l "$work/convert.log" -p "read_slang --no-proc --top dpd \
+# icarus 13 cannot elaborate the interpolator (function output ports, variable indices into packed arrays), so slang
+# reads the RTL as synthesis does and yosys writes it back. the processes are lowered first, because a kept process is
+# written with the result of an early function return copied before it is set, which icarus leaves unknown. a mux with
+# an unknown select then merges its inputs, which errs towards reporting an unknown.
+yosys -q -l "$work/convert.log" -p "read_slang --top dpd \
     --blackboxed-module fakeregfile_128x64 --blackboxed-module fakeregfile_32x46 \
     --blackboxed-module ICGx1_ASAP7_75t_L ${sources[*]} ${models[*]}; \
     write_verilog -noattr $work/dpd_rtl.v" >/dev/null \
@@ -38,6 +39,7 @@ iverilog -g2012 -s four_state_tb -o "$work/four_state.vvp" tests/four_state/four
   || fail "iverilog could not compile the testbench"
 vvp -n "$work/four_state.vvp" | tee "$work/four_state.log"
 
-if grep -q '^ERROR' "$work/four_state.log" || ! grep -qx 'FOUR STATE PASS' "$work/four_state.log"; then
-  fail "an output is unknown after reset, see $work/four_state.log"
+first_error=$(grep -m 1 '^ERROR' "$work/four_state.log" || true)
+if [[ -n $first_error ]] || ! grep -qx 'FOUR STATE PASS' "$work/four_state.log"; then
+  fail "${first_error:-ERROR the simulation gave no FOUR STATE PASS}, see $work/four_state.log"
 fi

@@ -6,6 +6,7 @@ module four_state_tb;
   localparam real REG_CLK_HALF_PERIOD = 5.0;
   localparam int  RESET_EDGES = 4;
   localparam int  RUN_CYCLES = 500;
+  localparam int  SETTLE_CYCLES = 100;
   localparam int  ACK_TIMEOUT = 40;
 
   logic        clk = 1'b0;
@@ -73,6 +74,10 @@ module four_state_tb;
   int   errors = 0;
   int   compute_checks = 0;
   int   register_checks = 0;
+  int   valid_checks = 0;
+  real  first_valid_time = 0.0;
+  int   acknowledge_checks = 0;
+  int   nonzero_samples = 0;
 
   always @(posedge clk) begin
     if (rst_n === 1'b0) begin
@@ -108,8 +113,14 @@ module four_state_tb;
       expect_known("error_tready", 64'(error_tready));
       expect_known("sample_tvalid", 64'(sample_tvalid));
       expect_known("scan_out", 64'(scan_out));
-      expect_known("sample_tdata", sample_tdata);
-      if (sample_tvalid === 1'b0) expect_zero("sample_tdata", sample_tdata);
+      if (sample_tvalid === 1'b1) begin
+        if (valid_checks == 0) first_valid_time = $realtime;
+        expect_known("sample_tdata while sample_tvalid is high", sample_tdata);
+        if ((^sample_tdata) !== 1'bx && sample_tdata != 64'd0) nonzero_samples++;
+        valid_checks++;
+      end else begin
+        expect_zero("sample_tdata", sample_tdata);
+      end
       compute_checks++;
     end
   end
@@ -117,26 +128,100 @@ module four_state_tb;
   always @(reg_clk) begin
     if (register_armed) begin
       expect_known("reg_ack", 64'(reg_ack));
-      expect_known("reg_rdata", 64'(reg_rdata));
-      if (reg_ack === 1'b0) expect_zero("reg_rdata", 64'(reg_rdata));
+      if (reg_ack === 1'b1) begin
+        expect_known("reg_rdata while reg_ack is high", 64'(reg_rdata));
+        acknowledge_checks++;
+      end else begin
+        expect_zero("reg_rdata", 64'(reg_rdata));
+      end
       register_checks++;
     end
   end
 
-  // read of ID, so that reg_ack and reg_rdata also move
-  logic acknowledged = 1'b0;
+  // symbol stream
+  // only header and pilot symbols go in until the table entries of labels 0 to 3 are loaded, because the
+  // table is undefined until then. a zero slot follows every tenth symbol.
+  logic symbol_traffic = 1'b0;
+  logic data_symbols = 1'b0;
+  logic symbol_accepted = 1'b0;
+  int   symbols_accepted = 0;
+  int   release_edges = 0;
+  int   first_transfer_edge = 0;
+  int   first_valid_edge = 0;
 
-  task automatic read_id;
+  function automatic logic [15:0] symbol_at(input int index, input logic data);
+    logic [15:0] label;
+    label = 16'(index % 4);
+    if (!data) return (index % 2 == 0) ? 16'h0100 | label : 16'h0200 | label;
+    if (index % 16 == 0) return 16'h0100 | label;
+    if (index % 16 == 8) return 16'h0200 | label;
+    return label;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && compute_reset_edges > 0) release_edges++;
+    if (first_valid_edge == 0 && sample_tvalid === 1'b1) first_valid_edge = release_edges;
+    symbol_accepted = symbol_tvalid === 1'b1 && symbol_tready === 1'b1;
+    if (symbol_accepted) symbols_accepted++;
+    if (symbol_accepted && first_transfer_edge == 0) first_transfer_edge = release_edges;
+  end
+
+  always @(negedge clk) begin
+    if (symbol_traffic && (symbol_tvalid === 1'b0 || symbol_accepted)) begin
+      if (symbol_tvalid === 1'b1 && symbols_accepted % 10 == 0) begin
+        symbol_tvalid = 1'b0;
+        symbol_tdata = 'x;
+      end else begin
+        symbol_tvalid = 1'b1;
+        symbol_tdata = symbol_at(symbols_accepted, data_symbols);
+      end
+    end
+  end
+
+  // register accesses
+  int unacknowledged = 0;
+
+  task automatic access(input logic write, input logic [15:0] address, input logic [31:0] data,
+                        output logic [31:0] read_data);
     @(negedge reg_clk);
     reg_req = 1'b1;
-    reg_write = 1'b0;
-    reg_addr = 16'h0000;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = write ? data : 'x;
     for (int t = 0; t < ACK_TIMEOUT && reg_ack !== 1'b1; t++) @(negedge reg_clk);
-    acknowledged = reg_ack === 1'b1;
+    if (reg_ack !== 1'b1) begin
+      $display("ERROR the access to %h was never acknowledged", address);
+      unacknowledged++;
+    end
+    read_data = reg_rdata;
     reg_req = 1'b0;
     reg_write = 1'bx;
     reg_addr = 'x;
+    reg_wdata = 'x;
     for (int t = 0; t < ACK_TIMEOUT && reg_ack !== 1'b0; t++) @(negedge reg_clk);
+  endtask
+
+  // reset values, then table entries of labels 0 to 3 (context label * 8 with the ring map at reset), the
+  // header and pilot points and every coefficient nonzero, so that an unknown anywhere in the filter reaches
+  // sample_tdata
+  task automatic configure;
+    logic [31:0] id;
+    logic [31:0] read_data;
+    access(1'b0, 16'h0000, 'x, id);
+    access(1'b0, 16'h0001, 'x, read_data);
+    access(1'b0, 16'h0080, 'x, read_data);
+    for (int label = 0; label < 4; label++) begin
+      access(1'b1, 16'h0100, 32'(label * 8), read_data);
+      access(1'b1, 16'h0101, {16'(-900 * (label + 1)), 16'(2500 + 700 * label)}, read_data);
+    end
+    data_symbols = 1'b1;
+    for (int j = 0; j < 4; j++) begin
+      access(1'b1, 16'h0080 + 16'(j), {16'(1800 - 1200 * j), 16'(-2100 + 1000 * j)}, read_data);
+    end
+    for (int k = 0; k <= int'(id[7:0]); k++) begin
+      access(1'b1, 16'h0010 + 16'(k), 32'((k % 3 == 0) ? -(40 + 9 * k) : 30 + 11 * k), read_data);
+    end
+    access(1'b0, 16'h0010 + 16'(id[7:0]), 'x, read_data);
   endtask
 
   initial begin
@@ -149,7 +234,7 @@ module four_state_tb;
       errors++;
     end
 
-    // both resets for their minimum of four edges
+    // both resets for their minimum of four edges, symbols offered from the release of rst_n
     fork
       begin
         @(negedge clk);
@@ -157,6 +242,9 @@ module four_state_tb;
         repeat (RESET_EDGES) @(posedge clk);
         @(negedge clk);
         rst_n = 1'b1;
+        symbol_tvalid = 1'b1;
+        symbol_tdata = symbol_at(0, 1'b0);
+        symbol_traffic = 1'b1;
       end
       begin
         @(negedge reg_clk);
@@ -167,7 +255,7 @@ module four_state_tb;
       end
     join
 
-    // idle, an error burst that is discarded, then a register read
+    // an error burst that is discarded, and the register accesses with symbols running throughout
     fork
       begin
         repeat (RUN_CYCLES) @(posedge clk);
@@ -184,19 +272,32 @@ module four_state_tb;
         error_tdata = 'x;
       end
       begin
-        repeat (150) @(posedge clk);
-        read_id();
+        configure();
+        repeat (SETTLE_CYCLES) @(posedge clk);
       end
     join
 
-    if (!acknowledged) begin
-      $display("ERROR the read of ID was never acknowledged");
+    if (first_valid_edge == 0 || valid_checks == 0) begin
+      $display("ERROR sample_tvalid never rose, so sample_tdata was not checked while valid");
       errors++;
     end
+    if (nonzero_samples == 0) begin
+      $display("ERROR sample_tdata was 0 whenever sample_tvalid was high, so no point reached it");
+      errors++;
+    end
+    if (acknowledge_checks == 0) begin
+      $display("ERROR reg_ack never rose, so reg_rdata was not checked while acknowledged");
+      errors++;
+    end
+    if (unacknowledged != 0) errors++;
     if (compute_reset_edges != RESET_EDGES || register_reset_edges != RESET_EDGES) begin
       $display("ERROR the resets were sampled low by %0d and %0d edges", compute_reset_edges, register_reset_edges);
       errors++;
     end
+    $display("first symbol accepted at edge %0d after the release of rst_n, sample_tvalid high from %t (edge %0d)",
+             first_transfer_edge, first_valid_time, first_valid_edge);
+    $display("%0d checks with sample_tvalid high (%0d of nonzero samples), %0d with reg_ack high", valid_checks,
+             nonzero_samples, acknowledge_checks);
     $display("%0d checks on clk edges, %0d on reg_clk edges, %0d errors", compute_checks, register_checks, errors);
     if (errors == 0) $display("FOUR STATE PASS");
     $finish;
