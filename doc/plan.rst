@@ -530,10 +530,11 @@ For a die height ``H`` and margin ``m``, the free core is ``(1.5H - 2m)(H - 2m) 
 from it. The core height is then rounded to whole rows, the keep-out side is rounded up to whole rows, and the core
 width is fitted to the area and rounded to the site grid.
 
-The floorplan script of the flow computes all of this from the synthesized netlist, so the outline follows the netlist.
-The table gives its derivation for the netlist of commit ``88ca2bd`` (``SPAN = 16``).
+The outline was derived so from the netlist of commit ``88ca2bd`` (``SPAN = 16``) and frozen with the RTL. The floorplan
+script repeats the derivation for each new netlist and prints it, but holds the frozen die and core, so a changed
+netlist moves only the starting utilization, which the script reports. The table gives the derivation.
 
-.. list-table:: Outline of the current netlist
+.. list-table:: Outline at the RTL freeze
    :header-rows: 1
    :widths: 55 45
 

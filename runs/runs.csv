@@ -10,3 +10,4 @@ span_16_slices,place_slices.rst,placement,61.8,0,-17.5,,,5402,32263
 trial_cts_shared_leaf,clock_tree.rst,global route,20.9,0,10.0,0,,5743,35261
 trial,clock_tree.rst route_trial.rst,final (GDS),36.3,0,-13.4,0,0,5731,35090
 first_signoff,first_signoff.rst,sign-off (routed trial),35.8,0,-14.6,0,0,5677,35090
+base_signoff,base_signoff.rst,sign-off (routed base),32.6,0,-3.2,0,0,5912,38313

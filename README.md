@@ -14,21 +14,21 @@ registers of the interpolator in colour, the DAC PLL keep-out in red.
 
 ## Status
 
-The design is routed to a GDS and has had one whole sign-off run, which is **not signed off**: every check passes but
-`slack`, which misses hold by 14.6 ps on seven paths from the scan inputs to the first flop of their chains, in both
-modes. That miss stands in `signoff/pending`. The RTL is frozen (die 142.722 x 95.040 um, 53.99% starting
-utilization).
+The design is **not signed off**. The base variant was rebuilt from synthesis to GDS (commit `cb73a22`, 8 threads) and
+judged by a whole sign-off run, which fails three items (`runs/base_signoff.rst`): hold in shift mode at FF by 3.2 ps
+on two paths from `rst_n` (in `signoff/pending`), the clock slew of one register port clock leaf at TT (74.3 ps against
+60 ps, 11 flops), and the recorded cell area, which the larger hold margin moved. A scripted ECO stage for the first two
+is planned and not yet written. The hand-off views, the flow's IR analysis with the M9 feeds and the release run are
+not done. The RTL and the outline are frozen (die 142.722 x 95.040 um, 53.99% starting utilization).
 
-The figures below come from the sign-off run `first_signoff` on the routed database of run `trial`, judged with the
-constraints and configuration of commit `984258b` and the scan-port budgets of the commit after it
-(`runs/first_signoff.rst`). That database was made by the flow before its last two changes (scan-port constraints,
-chain output buffers), and the base variant has not yet been rebuilt through routing from the committed files, so
-`make signoff` has not run end to end. `runs/runs.csv` holds every run.
+The table still gives the figures of the sign-off run `first_signoff` on the routed database of run `trial`
+(commit `984258b`, `runs/first_signoff.rst`), except where it names the run `base_signoff`. `runs/runs.csv` holds
+every run.
 
 | Target (specification) | Measured | State |
 |---|---|---|
 | Compute clock 1.1 GHz (909 ps) at SS, 0.63 V, 100 C | setup +35.8 ps (func, SS), +140.8 TT, +197.1 FF | met |
-| Hold at FF (and every corner) | logic paths +4.7 ps; scan inputs -14.6 ps (7 paths a mode) | open, in `signoff/pending` |
+| Hold at FF (and every corner) | `base_signoff`: func +16.2 ps FF, +26.0 TT, +44.1 SS; shift -3.2 ps FF (2 paths from `rst_n`), +1.5 TT, +4.7 SS | open, in `signoff/pending` |
 | Register port clock 100 MHz, asynchronous | crossings bounded and of listed schemes (`crossings`, `constrained` PASS) | met |
 | Uncertainty 25 ps setup, 8 ps hold; 5% OCV | `sdc` PASS | met |
 | Input delays 320 ps (symbols), 500 ps (errors); outputs 360 ps (samples); register port 4 ns | from the mean clock arrival; `sdc` PASS; port skew 23.5 ps | met |
@@ -42,7 +42,7 @@ chain output buffers), and the base variant has not yet been rebuilt through rou
 | Bit slices within one row height of their sites after routing | 3,796 registers within 0.27 um | met |
 | Throughput: two samples per cycle, 2.2 GS/s | 2 samples per cycle, 2.2 GS/s (`goals` PASS) | met |
 | DRC and LVS | 0 markers beyond the stock blocks'; LVS PASS | met |
-| About 49,000 cells as placed | 35,090 at SPAN 16, the largest accepted span | estimate missed: see below |
+| About 49,000 cells as placed (original estimate; about 35,000 after trial synthesis) | 35,090 at SPAN 16 (`trial`); 38,313 with taps and fill counted (`base_signoff`) | original estimate missed: see below |
 
 The cell figure is the specification's estimate. Synthesis gives 20,151, 26,052 and 32,750 cells at SPAN 8, 12 and 16,
 so the largest accepted span comes nearest and still falls short; nothing was added to reach the figure
