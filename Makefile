@@ -23,6 +23,10 @@ PREVIOUS_COMMIT := $(shell awk -F, '$$1 == "$(PREVIOUS_VERSION)" {print $$2}' $(
 PREVIOUS := $(CURDIR)/build/release_$(subst .,_,$(PREVIOUS_VERSION))
 PREVIOUS_RESULTS := $(PREVIOUS)/main/build/$(DESIGN)/results/asap7/$(DESIGN)/base
 
+# release 2.1, the release of the full outline, which the base variant must rebuild exactly
+BASE_RELEASE := 2.1
+BASE_RELEASE_SHA1 := $(shell awk -F, '$$1 == "$(BASE_RELEASE)" {print $$7}' $(RELEASES))
+
 # release 1.2, whose abstract the block keeps and whose database the timing plan of the 1.25 GHz grade read
 RELEASE_1_2_COMMIT := $(shell awk -F, '$$1 == "1.2" {print $$2}' $(RELEASES))
 RELEASE_1_2 := $(CURDIR)/build/release_1_2
@@ -41,8 +45,12 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # extra ORFS variables for a trial run, for example ORFS_ARGS='PLACE_DENSITY=0.62'
 ORFS_ARGS ?=
 
+# flow settings, which a variant with files of its own replaces (flow/VARIANT/variant.mk)
+DESIGN_CONFIG := $(CURDIR)/flow/config.mk
+FLOORPLAN_ARGS :=
+
 ORFS = $(MAKE) --no-print-directory -C $(WORK_HOME) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) FLOORPLAN_BUILD_DIR=$(PLAN) \
+	DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) FLOORPLAN_BUILD_DIR=$(PLAN) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' $(ORFS_ARGS)
 
@@ -68,6 +76,9 @@ route_INPUTS = flow/route.mk flow/global_route_fanout.tcl flow/global_route_slew
 final_INPUTS = flow/final.mk flow/final_layers.tcl flow/final_timing.tcl
 views_INPUTS = flow/views.tcl constraints/func.sdc
 
+# A variant with settings of its own, such as the compact derivative, reads them from its folder alone.
+-include $(filter-out flow/base/variant.mk flow/eco/variant.mk,flow/$(FLOW_VARIANT)/variant.mk)
+
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $($*_INPUTS) > $@.new
@@ -89,7 +100,7 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
 
 # die and core from the synthesized netlist
 $(PLAN)/floorplan.mk $(PLAN)/floorplan.json &: $(RESULTS)/1_synth.odb $(STAMPS)/outline.sum
-	python3 flow/floorplan.py $(RESULTS)/1_2_yosys.v --out $(PLAN)
+	python3 flow/floorplan.py $(RESULTS)/1_2_yosys.v --out $(PLAN) $(FLOORPLAN_ARGS)
 
 # floorplan
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -303,6 +314,15 @@ signoff: final views
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out build/signoff/$(FLOW_VARIANT) -j $(NUM_CORES) || status=1; \
 	$(MAKE) -k four-state scan-shift check-routed ir ir-workload update-path scan-enable || status=1; \
 	exit $$status
+
+# The base variant's routed database must be that of 2.1's release run, compared by SHA-1 at the release's 8
+# threads, so that no change made for another variant reaches it.
+.PHONY: base-hash base-hash-damage
+base-hash: $(BASE_RESULTS)/6_final.gds
+	scripts/base_hash.sh $(BASE_RESULTS)/6_final.odb $(BASE_RELEASE_SHA1)
+
+base-hash-damage: $(BASE_RESULTS)/6_final.gds
+	tests/base_hash/changed_base.sh $(BASE_RESULTS)/6_final.odb $(BASE_RELEASE_SHA1)
 
 # slew and capacitance on the fanout of scan_en, with the enable free of its case analysis
 .PHONY: scan-enable

@@ -1126,6 +1126,135 @@ The goal on ``power_mw`` is 2.0's 73.45 mW less the expected savings of these le
 70.05 mW. Clock enables on the two ungated holding registers (``quiet_count`` and ``access_mark``) would save about
 10 uW, but their resynthesis moved the interpolator's adders by 70 um2, so they were not taken.
 
+Release 3.0: the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 is release 2.1 on a smaller outline, for chips that take a new abstract. The chip carries four copies of
+the block, so its die is the block's largest cost. The RTL and its synthesis at 800 ps, the bench and vectors, the
+register map (``ID`` keeps revision 2), the latency of 13 cycles, the five macros with their clocks, the port names,
+the edge of each port and the order of the pins along each edge are those of 2.1. The outline, the pin places and the
+supply straps are the derivative's own. Release 2.1 stays the release of the full outline, and both are built from
+the same checkout.
+
+The outline is a 1.5:1 rectangle, long side horizontal, of at most 85% of 2.1's die area (11,529 um2). The height is
+the largest whole number of rows that keeps the area within that bound, with the core margin of eight rows, and the
+width is 1.5 times the height, which falls on the site grid.
+
+.. list-table:: Outline of the derivative
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Quantity
+     - Value
+   * - Die area bound: 0.85 x 142.722 x 95.040
+     - 11,529.7 um2
+   * - Die height bound: sqrt(11,529 / 1.5)
+     - 87.67 um
+   * - Die height, 324 rows (core 308 rows and a margin of 8 rows each side)
+     - 87.480 um
+   * - Die width: 1.5 x 87.480, 2,430 sites
+     - 131.220 um
+   * - Die area
+     - 11,479.1 um2 (84.6% of 2.1's)
+   * - Core
+     - 126.900 by 83.160 um, from (2.16, 2.16)
+   * - Keep-out side: 87.48 / 4 = 21.87 um, 81 rows
+     - 21.870 um, from (109.350, 65.610) to the northeast die corner
+   * - Keep-out inside the core: (21.87 - 2.16)^2
+     - 388.5 um2
+   * - Free core
+     - 10,164.5 um2
+   * - Utilization at the start: (5,257.2 + 1,225.7) / 10,164.5
+     - 63.78%
+
+The floorplan script takes the outline and a planned starting utilization of 64% from the derivative's settings, and
+sizes the interpolator region and the channel with that figure as it does for the base with 54%. The interpolator
+region is (4,442.7 / 0.64 + 388.5) / 83.16 = 88.15 um wide, from x = 40.932 um. The table columns keep their places
+at the west end, flush with the south core edge, and the datapath column stands against the interpolator region. The
+west strip would be 2.0 um, so the adaptation column stays at the west core edge and the channel is 22.04 um wide.
+The queue keeps its site at the north end of the channel, 1.04 um east of the adaptation column and flush with the
+north core edge, which still clears both columns and leaves 14.93 um of channel beside it.
+
+.. list-table:: Macro sites of the derivative
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Macro
+     - Origin (um)
+     - Orientation
+   * - ``u_adapt_low``
+     - (2.160, 2.16)
+     - R180
+   * - ``u_adapt_high``
+     - (2.160, 36.72)
+     - MY
+   * - ``u_datapath_low``
+     - (32.562, 2.16)
+     - MX
+   * - ``u_datapath_high``
+     - (32.562, 36.72)
+     - R0
+   * - ``u_queue``
+     - (11.556, 68.496)
+     - MY
+
+The slice bands are planned again on the shorter core by the same script: the I half from the south core edge to
+y = 34.02 um and the Q half from there to the keep-out at y = 65.61 um, 117 rows each. Each half holds 98 columns,
+0.832 um apart in three tiers, with its 28 bits four rows apart. The rounded samples and output registers stand in
+the rows of their pins, and the table read registers at the join of each column, as in the base.
+
+Every signal pin keeps the edge, layer, shape and order along its edge that release 1.0 gave it. The west and north
+pins face the table columns and the queue, which keep their sites, so they keep their places. The south and east
+pins face the interpolator, whose region shrinks with the die, so their places along the edge are scaled with the
+die's width and height and put on the track grid. ``flow/compact/pins_start.py`` places them so from the interface of
+1.0.
+
+.. list-table:: Signal pins of the derivative
+   :header-rows: 1
+   :widths: 16 34 25 25
+
+   * - Edge
+     - Pins
+     - Span (um)
+     - Spacing (um)
+   * - West
+     - 18: symbols
+     - 27.756 to 44.748
+     - 0.960 to 1.008
+   * - North
+     - 50: errors
+     - 18.876 to 43.452
+     - 0.480 to 0.528
+   * - East
+     - 65: 64 sample bits and ``sample_tvalid``
+     - 2.508 to 64.188
+     - 0.912 to 1.056
+   * - South
+     - 105: register port, clocks, resets and test
+     - 40.572 to 128.844
+     - 0.816 to 0.912
+
+The power grid keeps the straps of 2.1 on every layer, with the extra M6 pair over the queue, and its M9 straps and
+supply pins are placed on the new outline by the same offsets and pitch. The worst drop of 2.1 is at the queue macro,
+whose power does not shrink with the die, so the derivative's drop is expected to rise by at most its power density's
+18%, to about 2.6% at SS with the workload. The block is held to at most 2.7% per rail there, as in 2.0, and the
+integration notes give the share of the 3% that remains to the chip's grid. The grid may be made denser below M9 where
+the analysis shows a hot spot.
+
+The derivative is the flow variant ``compact``. Its settings live in ``flow/compact/``, which only that variant reads:
+``variant.mk`` (outline, planned utilization, sign-off configuration and its thread count of 7), ``config.mk``, which
+reads the base's settings and then the derivative's own stage files, and the pin script. Its sign-off configuration
+is ``signoff/dpd_compact.toml``, which includes the derivative's limits (``signoff/dpd_compact.limits.toml``, without
+1.0's outline and with ``die_area_um2`` at most 11,529), while ``signoff/dpd.toml`` and ``signoff/dpd_eco.toml``
+include those of the block (``signoff/dpd.limits.toml``). ``signoff/dpd.common.toml`` holds only what the
+configurations share: macros, modes, port budgets, crossings, the workload and the faults.
+
+The scripts that both variants run (the floorplan, pin, grid, slice and spare scripts) take the derivative's settings
+as arguments or from its files, and their defaults give the base. ``make base-hash`` holds the base's routed database
+to that of 2.1's release run, by SHA-1 at 8 threads (``doc/releases.csv``), so a change made for the derivative that
+reaches the base stops ``make signoff``. ``make base-hash-damage`` shows the check failing on a copy of the base with
+one filler cell moved by one site.
+
 Earlier releases in the checkout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

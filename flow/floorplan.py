@@ -184,7 +184,12 @@ def main():
     parser.add_argument("--out", default="build/dpd", help="folder for floorplan.mk and floorplan.json")
     parser.add_argument("--top", default="dpd")
     parser.add_argument("--platform", default=PLATFORM)
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"), default=FROZEN_DIE,
+                        help="outline of a variant that has its own (default: the outline frozen with the RTL)")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION,
+                        help="planned starting utilization, which also sizes the interpolator region and the channel")
     args = parser.parse_args()
+    utilization_target = args.utilization
 
     libraries = sorted(glob.glob(os.path.join(args.platform, "lib/NLDM/asap7sc7p5t_*_SS_*.lib*")))
     libraries += sorted(glob.glob(os.path.join(args.platform, "lib/NLDM/fakeregfile_*.lib")))
@@ -215,12 +220,12 @@ def main():
     # Macro area is taken from the LEF outline, which is what the rows lose.
     # The Liberty area of the fakeregfiles is a little smaller.
     macro_area = sum(lef_sizes[master][0] * lef_sizes[master][1] for master, _ in macros)
-    area_needed = (cell_area + macro_area) / UTILIZATION
+    area_needed = (cell_area + macro_area) / utilization_target
 
     print(f"cells: {len(instances) - len(macros)}, of which {flops} flops")
     print(f"cell area: {synthesized_area:.1f} um2 synthesized, {cell_area:.1f} um2 with every flop as its scan twin")
     print(f"macros: {len(macros)}, {macro_area:.1f} um2 (LEF outlines)")
-    print(f"free core needed at {UTILIZATION:.0%}: ({cell_area:.1f} + {macro_area:.1f}) / {UTILIZATION} = {area_needed:.1f} um2")
+    print(f"free core needed at {utilization_target:.0%}: ({cell_area:.1f} + {macro_area:.1f}) / {utilization_target} = {area_needed:.1f} um2")
 
     # outline
     # The derivation is repeated for the record, and the frozen outline is used.
@@ -233,7 +238,7 @@ def main():
     core_width = snap_near((area_needed + keepout_core) / core_height, SITE_WIDTH)
     die_width = core_width + 2 * MARGIN
     print(f"outline derived from this netlist: {die_width:.3f} x {die_height:.3f} um")
-    die_width, die_height = FROZEN_DIE
+    die_width, die_height = args.die
     core_height = die_height - 2 * MARGIN
     core_width = die_width - 2 * MARGIN
     side = snap_up(KEEPOUT_FRACTION * die_height, ROW_HEIGHT)
@@ -241,7 +246,8 @@ def main():
     if abs(core_height / ROW_HEIGHT - round(core_height / ROW_HEIGHT)) > 1e-6 or \
             abs(core_width / SITE_WIDTH - round(core_width / SITE_WIDTH)) > 1e-6:
         sys.exit("floorplan: the frozen core is off the row and site grid")
-    print(f"outline frozen with the RTL: {die_width:.3f} x {die_height:.3f} um")
+    print(f"outline {'frozen with the RTL' if tuple(args.die) == FROZEN_DIE else 'of this variant'}: "
+          f"{die_width:.3f} x {die_height:.3f} um")
     keepout_x = die_width - side
     keepout_y = die_height - side
 
@@ -260,16 +266,16 @@ def main():
     for unit, area in sorted(areas.items(), key=lambda item: -item[1]):
         if area > 0:
             print(f"  unit {unit}: {area:.1f} um2")
-    east_width = (areas["u_interpolator"] / UTILIZATION + keepout_core) / core_height
+    east_width = (areas["u_interpolator"] / utilization_target + keepout_core) / core_height
     east_x = snap_near(core[2] - east_width, SITE_WIDTH)
-    print(f"interpolator region: ({areas['u_interpolator']:.1f} / {UTILIZATION} + {keepout_core:.1f}) / {core_height:.2f}"
+    print(f"interpolator region: ({areas['u_interpolator']:.1f} / {utilization_target} + {keepout_core:.1f}) / {core_height:.2f}"
           f" = {east_width:.2f} um wide, from x = {east_x:.3f}")
 
     # table macros in two columns, flush with the south core edge
     table_width, table_height = lef_sizes["fakeregfile_128x64"]
     queue_width, queue_height = lef_sizes["fakeregfile_32x46"]
     channel_logic = areas["u_correction_tables"] + areas["u_adaptation_engine"]
-    channel = max(CHANNEL_MIN, channel_logic / UTILIZATION / (2 * table_height + TABLE_GAP))
+    channel = max(CHANNEL_MIN, channel_logic / utilization_target / (2 * table_height + TABLE_GAP))
     datapath_x = snap_down(east_x - table_width, SITE_WIDTH)
     adapt_x = snap_down(datapath_x - channel - table_width, SITE_WIDTH)
     west_strip = adapt_x - core[0]
@@ -277,7 +283,7 @@ def main():
         print(f"west strip of {west_strip:.2f} um would get no taps: adaptation column flush with the core edge")
         adapt_x = core[0]
     channel = datapath_x - adapt_x - table_width
-    print(f"channel: max({CHANNEL_MIN}, {channel_logic:.1f} / {UTILIZATION} / {2 * table_height + TABLE_GAP:.2f}),"
+    print(f"channel: max({CHANNEL_MIN}, {channel_logic:.1f} / {utilization_target} / {2 * table_height + TABLE_GAP:.2f}),"
           f" {channel:.2f} um between the columns")
 
     low_y = core[1]
@@ -324,7 +330,7 @@ def main():
     plan = {
         "netlist": os.path.abspath(args.netlist),
         "netlist_sha256": hashlib.sha256(open(args.netlist, "rb").read()).hexdigest(),
-        "utilization_target": UTILIZATION,
+        "utilization_target": utilization_target,
         "aspect_target": ASPECT,
         "cell_area": round(cell_area, 4),
         "synthesized_area": round(synthesized_area, 4),

@@ -274,6 +274,9 @@ power 69.992 mW, 37,674 placed cells and 383,893 vias. The only difference is th
 so the ECO trial ran on the release's own database, and the views' clock report reads the same mean arrivals (228.59
 ps at SS, 141.53 ps at FF).
 
+The SHA-1 of the release run's ``6_final.odb`` on 8 threads is ``84dc75e43d49cd5445d71cfc56dc0e930102bbaf``. Every
+later ``make signoff`` holds the base variant's routed database to it (``make base-hash``).
+
 ``lock`` was not applicable in the release run: the clone stood in a folder without the locked copy of the limits
 beside it, so sign-off had nothing to compare. The lock was compared in the CI run of the same sources, which passed.
 

@@ -1,6 +1,5 @@
-# the specification's limits, and the design's macros, modes, port budgets and crossings, shared by the
-# configurations of the release and of a metal-only change
-include = "signoff/dpd.limits.toml"
+# the design's macros, modes, port budgets and crossings, shared by every configuration
+# Each configuration includes its own limits, so that the compact derivative never reads 1.0's die area.
 
 [[macro]]
 name = "fakeregfile_128x64"

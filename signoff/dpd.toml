@@ -1,4 +1,4 @@
-include = "signoff/dpd.common.toml"
+include = ["signoff/dpd.limits.toml", "signoff/dpd.common.toml"]
 design = "design.json"
 
 # the flow variant whose results are judged

@@ -1,4 +1,4 @@
-include = "signoff/dpd.common.toml"
+include = ["signoff/dpd.limits.toml", "signoff/dpd.common.toml"]
 name = "dpd"
 
 # The ECO synthesizes its own copy of rtl/ with the patches of eco/, which is the design judged here. The record is
