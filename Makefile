@@ -281,16 +281,23 @@ interface-start:
 place-check: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/place_check.tcl RUN_LOG_NAME_STEM=3_place_check
 
-# flow check for every landing
-ci-place:
-	NUM_CORES=$(NUM_CORES) scripts/ci_flow.sh
+# flow check of both variants for every landing, side by side within the cores
+.PHONY: ci-place-base ci-place-compact
+ci-place: ci-place-base ci-place-compact
+
+ci-place-base:
+	NUM_CORES=8 scripts/ci_flow.sh base
+
+ci-place-compact:
+	NUM_CORES=7 scripts/ci_flow.sh compact
 
 # lock, bench, coverage and mutants on the RTL
 bench:
 	signoff run signoff/dpd.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench -j $(NUM_CORES)
 
 # the test command of every landing
-ci: bench ci-place
+ci: bench
+	$(MAKE) --no-print-directory -j2 ci-place
 
 # checks that sign-off does not make
 .PHONY: four-state scan-shift check-routed
@@ -306,13 +313,28 @@ check-routed:
 	$(OPENROAD) -exit -no_init -python scripts/check_floorplan.py $(RESULTS)/6_final.odb --plan $(PLAN)/floorplan.json \
 		--slices $(PLAN)/slices.json --routed $(if $(filter eco,$(FLOW_VARIANT)),--eco $(ECO)/apply/eco.json)
 
-# whole sign-off of the variant, by default the release: every stage from the sources, the command, then the checks
-# that it does not make
-.PHONY: signoff
-signoff: final views
+# whole sign-off of both releases, 2.1 (base) and 3.0 (compact), side by side at their own thread counts, and of the
+# RTL's four-state run
+.PHONY: signoff signoff-base signoff-compact signoff-variant
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory -k -j2 signoff-base signoff-compact || status=1; \
+	$(MAKE) --no-print-directory four-state || status=1; \
+	exit $$status
+
+signoff-base:
+	$(MAKE) --no-print-directory -j1 signoff-variant FLOW_VARIANT=base
+
+signoff-compact:
+	$(MAKE) --no-print-directory -j1 signoff-variant FLOW_VARIANT=compact
+
+# one variant: every stage from the sources, the command, then the checks that it does not make
+VARIANT_CHECKS = scan-shift check-routed ir ir-workload update-path scan-enable $(if $(filter base,$(FLOW_VARIANT)),base-hash)
+
+signoff-variant: final views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out build/signoff/$(FLOW_VARIANT) -j $(NUM_CORES) || status=1; \
-	$(MAKE) -k four-state scan-shift check-routed ir ir-workload update-path scan-enable || status=1; \
+	$(MAKE) --no-print-directory -k $(VARIANT_CHECKS) || status=1; \
 	exit $$status
 
 # The base variant's routed database must be that of 2.1's release run, compared by SHA-1 at the release's 8

@@ -143,28 +143,32 @@ dict for {inst_name pins} $macro_pins {
 # beside the pin, which drives the wire to the second beside the register tree's root. With one at the root the flow's
 # estimate was 15.8 ps early at SS. With two BUFx12 the routed build read 16.1 ps late at SS in the views' clock
 # report, and BUFx16f in both places read 9.1 ps less on that database.
-set clock_net [$block findNet clk]
-set root [$block findInst clkbuf_regs_0_clk]
-if {$root eq "NULL" || [[$root findITerm A] getNet] ne $clock_net} {
-  utl::error FLW 812 "the tree of clk has no register root clkbuf_regs_0_clk on the port's net"
-}
-lassign [$root getLocation] root_x root_y
-set pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set places [list $root_x $root_y [expr {[$pin xMin] - 2000}] [expr {[$pin yMin] + 2000}]]
-foreach index {0 1} {
-  set root_loads [$clock_net getITerms]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkbuf_root_delay_$index]
-  $buffer setLocation [lindex $places [expr {2 * $index}]] [lindex $places [expr {2 * $index + 1}]]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clknet_root_delay_$index]
-  $net setSigType CLOCK
-  foreach iterm $root_loads {
-    $iterm disconnect
-    $iterm connect $net
+# The compact derivative's smaller tree comes out of the tree builder with its own delay buffers ahead of the
+# register root, and takes none of these (ROOT_DELAY_BUFFERS = 0).
+if {![info exists ::env(ROOT_DELAY_BUFFERS)] || $::env(ROOT_DELAY_BUFFERS) != 0} {
+  set clock_net [$block findNet clk]
+  set root [$block findInst clkbuf_regs_0_clk]
+  if {$root eq "NULL" || [[$root findITerm A] getNet] ne $clock_net} {
+    utl::error FLW 812 "the tree of clk has no register root clkbuf_regs_0_clk on the port's net"
   }
-  [$buffer findITerm A] connect $clock_net
-  [$buffer findITerm Y] connect $net
-  utl::report "Root delay buffer [$buffer getName] ahead of [llength $root_loads] loads of clk"
+  lassign [$root getLocation] root_x root_y
+  set pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set places [list $root_x $root_y [expr {[$pin xMin] - 2000}] [expr {[$pin yMin] + 2000}]]
+  foreach index {0 1} {
+    set root_loads [$clock_net getITerms]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkbuf_root_delay_$index]
+    $buffer setLocation [lindex $places [expr {2 * $index}]] [lindex $places [expr {2 * $index + 1}]]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_root_delay_$index]
+    $net setSigType CLOCK
+    foreach iterm $root_loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm Y] connect $net
+    utl::report "Root delay buffer [$buffer getName] ahead of [llength $root_loads] loads of clk"
+  }
 }
 detailed_placement
 

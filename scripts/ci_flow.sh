@@ -2,19 +2,26 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
+variant=${1:-base}
 cores=${NUM_CORES:-8}
+config=signoff/dpd.toml
+plan=build/dpd
+if [[ $variant != base ]]; then
+  config=signoff/dpd_$variant.toml
+  plan=build/dpd/$variant
+fi
 work=build/dpd
-results=$work/results/asap7/dpd/base
-logs=$work/logs/asap7/dpd/base
-reports=$work/reports/asap7/dpd/base
+results=$work/results/asap7/dpd/$variant
+logs=$work/logs/asap7/dpd/$variant
+reports=$work/reports/asap7/dpd/$variant
 
 fail() {
-  echo "ci_flow: $*" >&2
+  echo "ci_flow $variant: $*" >&2
   exit 1
 }
 
 # flow through placement
-make place FLOW_VARIANT=base NUM_CORES="$cores"
+make place FLOW_VARIANT="$variant" NUM_CORES="$cores"
 
 # step logs
 for step in 1_1_yosys_canonicalize 1_2_yosys 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell \
@@ -28,13 +35,13 @@ done
 
 # checks of the placed design
 rm -f "$reports/3_place_check_setup.rpt"
-make place-check FLOW_VARIANT=base NUM_CORES="$cores" || fail "the placed design failed its checks, see $logs/3_place_check.log"
+make place-check FLOW_VARIANT="$variant" NUM_CORES="$cores" || fail "the placed design failed its checks, see $logs/3_place_check.log"
 [[ -s $reports/3_place_check_setup.rpt ]] || fail "$reports/3_place_check_setup.rpt was not written"
 
 # floorplan and scan targets
 openroad -exit -no_init -python scripts/check_floorplan.py "$results/3_place.odb" \
-    --plan "$work/floorplan.json" --slices "$work/slices.json" \
+    --plan "$plan/floorplan.json" --slices "$plan/slices.json" \
   || fail "the placed design misses a floorplan or scan target"
 
 # constraints and taps against the specification's limits
-signoff run signoff/dpd.toml --early "$results/3_place.odb" --out build/signoff_early -j "$cores"
+signoff run "$config" --early "$results/3_place.odb" --out "build/signoff_early/$variant" -j "$cores"

@@ -2,3 +2,4 @@
 compact_scripts := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(compact_scripts)/../config.mk
 include $(compact_scripts)/floorplan.mk
+include $(compact_scripts)/cts.mk

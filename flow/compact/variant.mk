@@ -20,6 +20,7 @@ COMPACT_PINS := $(PLAN)/pins_start.def
 outline_INPUTS += flow/compact/variant.mk
 floorplan_INPUTS += flow/compact/variant.mk flow/compact/config.mk flow/compact/floorplan.mk flow/compact/pins_start.py
 place_INPUTS += flow/compact/pins_start.py
+cts_INPUTS += flow/compact/cts.mk
 
 $(COMPACT_PINS): signoff/interface_1_0.def $(PLAN)/floorplan.json flow/compact/pins_start.py
 	python3 flow/compact/pins_start.py signoff/interface_1_0.def $(PLAN)/floorplan.json $@
