@@ -33,10 +33,17 @@ RELEASE_1_2 := $(CURDIR)/build/release_1_2
 RELEASE_1_2_RESULTS := $(RELEASE_1_2)/main/build/$(DESIGN)/results/asap7/$(DESIGN)/eco
 
 # the routed base of a metal-only change, and its floorplan, bit slices and spare sites
-BASE_WORK := $(WORK_HOME)
-BASE_RESULTS := $(WORK_HOME)/results/asap7/$(DESIGN)/base
-PLAN := $(if $(filter eco,$(FLOW_VARIANT)),$(BASE_WORK),$(OUT))
-SIGNOFF_CONFIG := signoff/$(if $(filter eco,$(FLOW_VARIANT)),dpd_eco,dpd).toml
+# A metal-only change takes either release as its base: the variant eco changes the base variant (2.1), and
+# compact_eco the compact derivative (3.0). Each has its own build folder and sign-off configuration.
+COMPACT := $(filter compact compact_eco,$(FLOW_VARIANT))
+IS_ECO := $(filter eco compact_eco,$(FLOW_VARIANT))
+BASE_VARIANT := $(if $(COMPACT),compact,base)
+ECO_VARIANT := $(if $(COMPACT),compact_eco,eco)
+BASE_WORK := $(WORK_HOME)$(if $(COMPACT),/compact)
+BASE_RESULTS := $(WORK_HOME)/results/asap7/$(DESIGN)/$(BASE_VARIANT)
+BASE_CONFIG := $(CURDIR)/flow/$(if $(COMPACT),compact/)config.mk
+PLAN := $(if $(IS_ECO),$(BASE_WORK),$(OUT))
+SIGNOFF_CONFIG := signoff/dpd$(if $(COMPACT),_compact)$(if $(IS_ECO),_eco).toml
 
 # The platform sets DONT_USE_CELLS itself, so the whole list goes on the command line.
 # DFFHQx4 is barred because it has no scan flop.
@@ -88,7 +95,7 @@ $(STAMPS)/%.sum: FORCE
 # final database of the variant: the whole flow, or the base with the ECO
 final: $(RESULTS)/6_final.gds
 
-ifneq ($(FLOW_VARIANT),eco)
+ifeq ($(IS_ECO),)
 
 # synthesis
 synth: $(RESULTS)/1_synth.odb
@@ -171,7 +178,7 @@ VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef _slow.lib _fast.lib _slow
 
 # The block keeps the outline and the signal and supply pins of release 1.2, whose abstract is committed
 # (make reference-lef), and a metal-only change keeps those of its base.
-REFERENCE_LEF := $(if $(filter eco,$(FLOW_VARIANT)),$(OUT)/base_release.lef,signoff/abstract_1_2.lef)
+REFERENCE_LEF := $(if $(IS_ECO),$(OUT)/base_release.lef,$(or $(VARIANT_REFERENCE_LEF),signoff/abstract_1_2.lef))
 
 views: $(VIEW_FILES) $(REFERENCE_LEF)
 	$(OPENROAD) -exit -no_init -python scripts/check_views.py $(RESULTS)/6_final.odb $(VIEWS) --plan $(PLAN)/floorplan.json \
@@ -259,12 +266,12 @@ views-damage: views
 .PHONY: spare-table
 spare-table: $(RESULTS)/6_final.gds
 	$(OPENROAD) -exit -no_init -python scripts/spare_table.py $(RESULTS)/6_final.odb --sites $(PLAN)/spare_sites.json \
-		$(if $(filter eco,$(FLOW_VARIANT)),--eco $(ECO)/apply/eco.json) --out doc/spares.csv
+		$(if $(IS_ECO),--eco $(ECO)/apply/eco.json) --out $(or $(VARIANT_SPARE_TABLE),doc/spares.csv)
 
 # each spare check seen to fail on a damaged copy of the routed database, and in the ECO on a damaged record
 .PHONY: spares-damage
 spares-damage: $(RESULTS)/6_final.gds
-ifeq ($(FLOW_VARIANT),eco)
+ifneq ($(IS_ECO),)
 	OPENROAD=$(OPENROAD) $(OPENROAD) -exit -no_init -python tests/spares/damaged_eco_spares.py $(RESULTS)/6_final.odb \
 		--plan $(PLAN)/floorplan.json --eco $(ECO)/apply/eco.json --work build/spares_damage/$(FLOW_VARIANT)
 else
@@ -311,7 +318,7 @@ scan-shift:
 
 check-routed:
 	$(OPENROAD) -exit -no_init -python scripts/check_floorplan.py $(RESULTS)/6_final.odb --plan $(PLAN)/floorplan.json \
-		--slices $(PLAN)/slices.json --routed $(if $(filter eco,$(FLOW_VARIANT)),--eco $(ECO)/apply/eco.json)
+		--slices $(PLAN)/slices.json --routed $(if $(IS_ECO),--eco $(ECO)/apply/eco.json)
 
 # whole sign-off of both releases, 2.1 (base) and 3.0 (compact), side by side at their own thread counts, and of the
 # RTL's four-state run
@@ -363,13 +370,13 @@ update-path: $(RESULTS)/6_final.gds
 	@mkdir -p build/update_path
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/update_path.tcl RUN_LOG_NAME_STEM=6_update_path UPDATE_PATH_MARGIN=$(UPDATE_PATH_MARGIN) \
 		UPDATE_PATH_SDC=$(CURDIR)/constraints/func.sdc UPDATE_PATH_REPORT=$(CURDIR)/build/update_path/$(FLOW_VARIANT).rpt \
-		UPDATE_PATH_TAPS=$(if $(filter eco,$(FLOW_VARIANT)),$(CURDIR)/$(ECO)/apply/timed.txt)
-ifeq ($(FLOW_VARIANT),eco)
-	$(MAKE) --no-print-directory -C $(BASE_WORK) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-		WORK_HOME=$(BASE_WORK) FLOW_VARIANT=base FLOORPLAN_BUILD_DIR=$(BASE_WORK) NUM_CORES=$(NUM_CORES) \
+		UPDATE_PATH_TAPS=$(if $(IS_ECO),$(CURDIR)/$(ECO)/apply/timed.txt)
+ifneq ($(IS_ECO),)
+	$(MAKE) --no-print-directory -C $(WORK_HOME) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BASE_CONFIG) \
+		WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(BASE_VARIANT) FLOORPLAN_BUILD_DIR=$(BASE_WORK) NUM_CORES=$(NUM_CORES) \
 		run RUN_SCRIPT=$(CURDIR)/flow/update_path.tcl RUN_LOG_NAME_STEM=6_update_path UPDATE_PATH_MARGIN=$(UPDATE_PATH_MARGIN) \
-		UPDATE_PATH_SDC=$(CURDIR)/constraints/func.sdc UPDATE_PATH_REPORT=$(CURDIR)/build/update_path/base.rpt
-	cat build/update_path/base.rpt
+		UPDATE_PATH_SDC=$(CURDIR)/constraints/func.sdc UPDATE_PATH_REPORT=$(CURDIR)/build/update_path/$(BASE_VARIANT).rpt
+	cat build/update_path/$(BASE_VARIANT).rpt
 endif
 	cat build/update_path/$(FLOW_VARIANT).rpt
 
@@ -419,6 +426,15 @@ ir-workload: $(RESULTS)/6_final.gds
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final_ir.tcl RUN_LOG_NAME_STEM=6_ir_workload \
 		IR_ACTIVITY=$(CURDIR)/build/signoff/$(FLOW_VARIANT)/activity/activity.tcl
 
+# the same on a global route, for a floorplan trial, with the workload's activity of a sign-off run of the same
+# netlist (by default the base's)
+IR_GRT_ACTIVITY ?= build/signoff/base/activity/activity.tcl
+
+.PHONY: ir-grt
+ir-grt: $(RESULTS)/5_1_grt.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final_ir.tcl RUN_LOG_NAME_STEM=5_ir_workload IR_STAGE=grt \
+		IR_ACTIVITY=$(CURDIR)/$(IR_GRT_ACTIVITY)
+
 # power at TT with the workload's activity, split by class and by unit, with the parts held to sign-off's total
 # The activity and the total are those of a sign-off run on the same database: the variant's own run, or for
 # release 2.0 a run of its power group alone in its clone.
@@ -448,16 +464,16 @@ power-damage: $(RESULTS)/6_final.gds
 # metal-only ECO on the routed base
 # The patches in eco/ change a copy of rtl/, which stays the frozen RTL of the base. The copy is synthesized as the
 # flow synthesizes, its changed endpoints are mapped onto the spare cells, and every signal net is routed again on the
-# base's cells. Results go to the variant eco.
-ECO := build/eco
+# base's cells. Results go to the variant eco, or compact_eco for a change of the compact derivative.
+ECO := build/$(ECO_VARIANT)
 
 # a trial of the stage takes its patches from elsewhere, for example ECO_PATCH_DIR=tests/eco/trial
 ECO_PATCH_DIR ?= eco
 ECO_PATCHES := $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
 ECO_START := $(BASE_RESULTS)
-ECO_RESULTS := $(WORK_HOME)/results/asap7/$(DESIGN)/eco
+ECO_RESULTS := $(WORK_HOME)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
 ECO_ORFS = $(MAKE) --no-print-directory -C $(WORK_HOME) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco FLOORPLAN_BUILD_DIR=$(BASE_WORK) \
+	DESIGN_CONFIG=$(BASE_CONFIG) WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT) FLOORPLAN_BUILD_DIR=$(BASE_WORK) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' VERILOG_FILES='$(addprefix $(CURDIR)/$(ECO)/,$(RTL))'
 
 .PHONY: eco eco-patch-damage
@@ -473,16 +489,16 @@ $(ECO)/patch_dir.txt: FORCE
 $(ECO)/design.json: design.json $(RTL) $(wildcard tb/*) $(ECO_PATCHES) scripts/eco_copy.py $(ECO)/patch_dir.txt
 	python3 scripts/eco_copy.py --patches $(ECO_PATCH_DIR) --out $(ECO)
 
-ifeq ($(FLOW_VARIANT),eco)
+ifneq ($(IS_ECO),)
 $(BASE_RESULTS)/6_final.gds:
-	$(MAKE) final FLOW_VARIANT=base
+	$(MAKE) final FLOW_VARIANT=$(BASE_VARIANT)
 endif
 
 # layers of the change's GDS that differ from the base's
 .PHONY: eco-layers
 eco-layers: $(ECO_RESULTS)/6_final.gds
 	@mkdir -p build/layers
-	$(PYTHON_EXE) scripts/layer_changes.py $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds --out build/layers/eco.txt
+	$(PYTHON_EXE) scripts/layer_changes.py $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds --out build/layers/$(ECO_VARIANT).txt
 
 # the patch check seen to fail on a patch that no longer fits rtl/
 eco-patch-damage:

@@ -4,7 +4,7 @@ eresma-dpd design review
 The plan was reviewed twice against the requirements alone. Each review worked concrete cases through it step by
 step, recomputed its budgets and kept only the faults that a failing case could show. Cases 1 to 8 come from the first
 review and cases 9 to 12 from the second, and each fix is now in the plan. Later releases were reviewed in the same
-way (sections Release 2.0 and Release 2.1).
+way (sections Release 2.0, Release 2.1 and Release 3.0).
 
 Findings
 --------
@@ -267,6 +267,74 @@ second reviewer who had no part in them, by reading and read-only queries on a t
      - Low
      - Accepted: global route repairs with the functional constraints, and sign-off judges the routed result.
      - Sign-off's timing check
+
+Release 3.0
+-----------
+
+The plan of the compact derivative was reviewed by one reviewer who had no part in it, against the requirements, the
+rest of the plan and the released design, by reading only. Seven findings were taken into the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 29 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - 2.1 is rebuilt from the derivative's checkout, whose floorplan, pin and grid scripts every variant reads. A
+       strap added for the derivative's hot spot enters 2.1's grid too, the record check still passes within its
+       tolerance, and a metal-only change for chips that carry 2.1 is signed off on base layers that those chips do
+       not have.
+     - High
+     - Every setting of the derivative lives in ``flow/compact/``, which only that variant reads. ``make signoff``
+       fails when the base variant's routed database differs by SHA-1 from that of 2.1's release run.
+     - ``make base-hash`` in ``make signoff``, seen to fail on a changed base (``make base-hash-damage``)
+   * - 30
+     - The derivative's frozen check would hold only the ports and pin order against 1.0, and its outline only a
+       ceiling on area. A rebuild whose pins drift by 1 um passes sign-off and breaks every chip that took the
+       derivative's abstract.
+     - High
+     - Pins come from the derivative's own interface file, written from its development build after the frozen
+       check has shown 1.0's edges and order. The release freezes pins, pin order and outline against it, and the
+       view check holds its LEF to its own abstract.
+     - Sign-off's frozen check in the release run, and the view check
+   * - 31
+     - Scaled by its power density, 2.1's worst drop of 13.9 mV becomes about 16.4 mV (2.60%), which halves the share
+       of the 3% that the integration notes leave to the chip's grid.
+     - High
+     - The block is held to at most 2.7% per rail at SS with the workload, as in 2.0, and the integration notes give
+       the chip's remaining share. The queue keeps the dense grid of 2.1.
+     - ``make ir-workload`` on the derivative
+   * - 32
+     - A capture compared against the RTL's next state from the loaded flops fails on every pattern, because the
+       macros keep their clocks and are written at shifted addresses during the load, so the read registers capture
+       words that depend on the whole shift history.
+     - High
+     - Registers that load macro read data are compared against the read data that the netlist run presents at the
+       capture edge. The integration notes say what a scan load does to the tables.
+     - ``make scan-capture`` on both releases, seen to fail on a damaged scan path gate
+   * - 33
+     - The only ECO configuration was named ``dpd``, froze against the base variant and included 1.0's die-area goal
+       through the shared file, so a trial on the derivative would fail goals, frozen and record for reasons that are
+       not its own.
+     - Medium
+     - Each configuration includes its own limits. The derivative has its own ECO configuration, named
+       ``dpd_compact``, frozen against the compact variant, with its own ECO variant and build folder.
+     - The ECO trial on the derivative
+   * - 34
+     - The plan moved the queue macro because 15.0 um remain above the table columns, but the queue has never stood
+       above them. Moving it would also move the block's worst supply pin.
+     - Low
+     - The queue keeps its site at the north end of the channel, which still clears both columns, and its dense grid.
+     - The floorplan check (macro sites)
+   * - 35
+     - The east edge was counted with a ``sample_tready`` that the interface does not have.
+     - Low
+     - 65 pins, the 64 sample bits and ``sample_tvalid``, about 1.0 um apart.
+     - The floorplan check (pin sides) and ``flow/compact/pins_start.py``
 
 Budgets that close
 ------------------

@@ -1,15 +1,26 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 
-if {[env_var_exists_and_non_empty IR_ACTIVITY]} {
-  set stem 6_ir_workload
+# A floorplan trial is judged on the global route, with the parasitics that the routing estimates.
+if {[env_var_exists_and_non_empty IR_STAGE] && $::env(IR_STAGE) eq "grt"} {
+  set database 5_1_grt
+  set stage 5
 } else {
-  set stem 6_ir_flow
+  set database 6_final
+  set stage 6
+}
+if {[env_var_exists_and_non_empty IR_ACTIVITY]} {
+  set stem ${stage}_ir_workload
+} else {
+  set stem ${stage}_ir_flow
 }
 set report_file $::env(REPORTS_DIR)/$stem.rpt
 file delete -force $report_file
 
 # inputs
-set inputs [list $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_final.spef]
+set inputs [list $::env(RESULTS_DIR)/$database.odb $::env(RESULTS_DIR)/$database.sdc]
+if {$stage == 6} {
+  lappend inputs $::env(RESULTS_DIR)/6_final.spef
+}
 if {[env_var_exists_and_non_empty IR_ACTIVITY]} {
   lappend inputs $::env(IR_ACTIVITY)
 }
@@ -21,11 +32,15 @@ foreach input $inputs {
 
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_sdc $::env(RESULTS_DIR)/6_final.sdc
+read_db $::env(RESULTS_DIR)/$database.odb
+read_sdc $::env(RESULTS_DIR)/$database.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
+if {$stage == 6} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -global_routing
+}
 
 # M8 and M9
 # The platform gives them no resistance. Sign-off takes 0.4 ohm a square on both, above the extraction rules' 0.34

@@ -8,17 +8,18 @@ SIGNOFF_CONFIG := signoff/dpd_compact.toml
 # thread count at which the derivative's databases repeat, beside the base's 8 within the 15 cores
 NUM_CORES := 7
 
-# A 1.5:1 outline of at most 85% of 2.1's die, on whole rows and sites with the core margin of eight rows: 324 rows
-# high (87.480 um) and 2,430 sites wide (131.220 um), 11,479.1 um2 (Release 3.0: the compact derivative, Outline).
-# The starting utilization that the cells after the scan swap and the macros give on it also sizes the
-# interpolator region and the channel.
-FLOORPLAN_ARGS := --die 131.220 87.480 --utilization 0.64
+include flow/compact/outline.mk
+
+# The view check holds the derivative's LEF to its own abstract, and its spares have a table of their own.
+VARIANT_REFERENCE_LEF := signoff/abstract_compact.lef
+VARIANT_SPARE_TABLE := doc/spares_compact.csv
 
 # pins on 1.0's edges in 1.0's order
 COMPACT_PINS := $(PLAN)/pins_start.def
 
-outline_INPUTS += flow/compact/variant.mk
-floorplan_INPUTS += flow/compact/variant.mk flow/compact/config.mk flow/compact/floorplan.mk flow/compact/pins_start.py
+# This file only joins the variant to the Makefile, so it is no stage's input.
+outline_INPUTS += flow/compact/outline.mk
+floorplan_INPUTS += flow/compact/config.mk flow/compact/floorplan.mk flow/compact/pins_start.py
 place_INPUTS += flow/compact/pins_start.py
 cts_INPUTS += flow/compact/cts.mk
 
@@ -26,3 +27,18 @@ $(COMPACT_PINS): signoff/interface_1_0.def $(PLAN)/floorplan.json flow/compact/p
 	python3 flow/compact/pins_start.py signoff/interface_1_0.def $(PLAN)/floorplan.json $@
 
 $(RESULTS)/2_floorplan.odb: $(COMPACT_PINS)
+
+# the derivative's own interface, written from its development build once sign-off's frozen check has held that
+# build's ports and each pin's edge and order to 1.0's
+.PHONY: interface
+interface: $(RESULTS)/6_final.gds
+	$(OPENROAD) -exit -no_init -python scripts/interface_start.py $(RESULTS)/6_final.odb signoff/interface_compact.def \
+		--source "the compact derivative's development build"
+
+# the derivative's own abstract, from the same build, which the view check holds every later build to
+.PHONY: abstract
+abstract: $(RESULTS)/6_final.gds
+	$(OPENROAD) -exit -no_init -python scripts/abstract_lef.py $(RESULTS)/6_final.odb build/abstract_compact.lef
+	{ echo "# Abstract of the compact derivative, written by 'make abstract FLOW_VARIANT=compact' with"; \
+	  echo "# scripts/abstract_lef.py from the routed database of its development build."; \
+	  cat build/abstract_compact.lef; } > signoff/abstract_compact.lef
