@@ -316,6 +316,19 @@ scan-shift:
 	python3 scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.json \
 		--work build/scan_shift/$(FLOW_VARIANT)
 
+# scan load, capture and unload
+.PHONY: scan-capture scan-capture-damage
+scan-capture:
+	python3 scripts/scan_capture.py --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.json \
+		--work build/scan_capture/$(FLOW_VARIANT)
+
+# capture on damaged copies
+scan-capture-damage:
+	python3 scripts/scan_capture.py --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.json \
+		--work build/scan_capture/$(FLOW_VARIANT)/scan_path_gate --damage scan_path_gate
+	python3 scripts/scan_capture.py --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.json \
+		--work build/scan_capture/$(FLOW_VARIANT)/functional_gate --damage functional_gate
+
 check-routed:
 	$(OPENROAD) -exit -no_init -python scripts/check_floorplan.py $(RESULTS)/6_final.odb --plan $(PLAN)/floorplan.json \
 		--slices $(PLAN)/slices.json --routed $(if $(IS_ECO),--eco $(ECO)/apply/eco.json)
@@ -336,7 +349,7 @@ signoff-compact:
 	$(MAKE) --no-print-directory -j1 signoff-variant FLOW_VARIANT=compact
 
 # one variant: every stage from the sources, the command, then the checks that it does not make
-VARIANT_CHECKS = scan-shift check-routed ir ir-workload update-path scan-enable $(if $(filter base,$(FLOW_VARIANT)),base-hash)
+VARIANT_CHECKS = scan-shift scan-capture check-routed ir ir-workload update-path scan-enable $(if $(filter base,$(FLOW_VARIANT)),base-hash)
 
 signoff-variant: final views
 	status=0; \
