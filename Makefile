@@ -35,7 +35,7 @@ RELEASE_1_2_RESULTS := $(RELEASE_1_2)/main/build/$(DESIGN)/results/asap7/$(DESIG
 # the routed base of a metal-only change, and its floorplan, bit slices and spare sites
 # A metal-only change takes either release as its base: the variant eco changes the base variant (2.1), and
 # compact_eco the compact derivative (3.0). Each has its own build folder and sign-off configuration.
-COMPACT := $(filter compact compact_eco,$(FLOW_VARIANT))
+COMPACT := $(filter compact compact_%,$(FLOW_VARIANT))
 IS_ECO := $(filter eco compact_eco,$(FLOW_VARIANT))
 BASE_VARIANT := $(if $(COMPACT),compact,base)
 ECO_VARIANT := $(if $(COMPACT),compact_eco,eco)
@@ -83,8 +83,10 @@ route_INPUTS = flow/route.mk flow/global_route_fanout.tcl flow/global_route_slew
 final_INPUTS = flow/final.mk flow/final_layers.tcl flow/final_timing.tcl
 views_INPUTS = flow/views.tcl constraints/func.sdc
 
-# A variant with settings of its own, such as the compact derivative, reads them from its folder alone.
--include $(filter-out flow/base/variant.mk flow/eco/variant.mk,flow/$(FLOW_VARIANT)/variant.mk)
+# The compact derivative, its trials and its metal-only change read the derivative's settings from its folder alone.
+ifneq ($(COMPACT),)
+include flow/compact/variant.mk
+endif
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)

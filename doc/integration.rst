@@ -831,9 +831,23 @@ flops' scan enables, the clock gates' test enables and the 2,694 gates), and the
 17.0 fF at FF. ``make scan-enable`` checks slew and capacitance on every net with the case analysis of ``scan_en``
 removed. On ``power_dev`` it found no pin over the slew or capacitance limit, on any net, at either corner.
 
-Every chain of this build was shifted in simulation by ``scripts/scan_shift.py`` without an error. That simulation
-holds ``scan_en`` and ``test_mode`` at 1 throughout and simulates no capture cycle. Capture with ``scan_en`` at 0 and
-``test_mode`` at 1 was not timed, as in 2.0.
+Every chain of this build was shifted in simulation by ``scripts/scan_shift.py`` without an error, with ``scan_en``
+and ``test_mode`` at 1 throughout. ``make scan-capture`` then loads a random pattern into every chain, gives both
+clocks one capture edge with ``scan_en`` at 0 and ``test_mode`` at 1, and unloads. On the routed netlist of 2.1 each of
+the 5,274 flops held its pattern bit after the load, captured its expected value and was unloaded intact. For 5,155
+flops the expected value is the next state that the RTL computes from the loaded state and the inputs held at the
+edge. The other 119 load macro read data (52 bits of the datapath read word, 32 of the adaptation read entry and 35
+of the queue's issued entry), and their expected value is the word that the macro presents at the edge. Capture with
+``scan_en`` at 0 and ``test_mode`` at 1 was not timed, as in 2.0.
+
+A scan load overwrites the tables. The five macros keep their clock during a load, and neither ``scan_en`` nor
+``test_mode`` holds their write ports. Their write enables, addresses, masks and data come from scan flops
+(``result_write``, ``result_context`` and ``result_entry`` for the four table macros, ``input_valid``, ``input_slot``
+and the input error registers for the queue), so every shift edge at which the pattern leaves the write enable at 1
+writes a word of the pattern. With a random pattern about every second edge writes, each time into the datapath copy
+and the adaptation copy alike, at a context that the pattern chooses. The queue is overwritten the same way, and its
+level and pointers are scan flops themselves. Neither reset clears a macro, so after any scan test the tables must be
+loaded again through the register port, after a reset of the compute domain, before the block carries traffic.
 
 Latency
 -------

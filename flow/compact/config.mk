@@ -2,4 +2,5 @@
 compact_scripts := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(compact_scripts)/../config.mk
 include $(compact_scripts)/floorplan.mk
+include $(compact_scripts)/place.mk
 include $(compact_scripts)/cts.mk

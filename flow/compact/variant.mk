@@ -1,9 +1,9 @@
-# The compact derivative (release 3.0): 2.1's synthesis on an outline of its own. Only the variant compact reads
-# this file and the others in flow/compact/, so that no setting of the derivative reaches the base.
+# The compact derivative (release 3.0): 2.1's synthesis on an outline of its own. Only the variant compact, its
+# trials (compact_NAME) and its metal-only change (compact_eco) read this file and the others in flow/compact/, so
+# that no setting of the derivative reaches the base.
 
 # flow settings: those of the base, then the derivative's own
 DESIGN_CONFIG := $(CURDIR)/flow/compact/config.mk
-SIGNOFF_CONFIG := signoff/dpd_compact.toml
 
 # thread count at which the derivative's databases repeat, beside the base's 8 within the 15 cores
 NUM_CORES := 7
@@ -20,8 +20,8 @@ COMPACT_PINS := $(PLAN)/pins_start.def
 # This file only joins the variant to the Makefile, so it is no stage's input.
 outline_INPUTS += flow/compact/outline.mk
 floorplan_INPUTS += flow/compact/config.mk flow/compact/floorplan.mk flow/compact/pins_start.py
-place_INPUTS += flow/compact/pins_start.py
-cts_INPUTS += flow/compact/cts.mk
+place_INPUTS += flow/compact/pins_start.py flow/compact/place.mk
+cts_INPUTS += flow/compact/cts.mk flow/compact/clock_tree_repair.tcl
 
 $(COMPACT_PINS): signoff/interface_1_0.def $(PLAN)/floorplan.json flow/compact/pins_start.py
 	python3 flow/compact/pins_start.py signoff/interface_1_0.def $(PLAN)/floorplan.json $@
@@ -32,12 +32,14 @@ $(RESULTS)/2_floorplan.odb: $(COMPACT_PINS)
 # build's ports and each pin's edge and order to 1.0's
 .PHONY: interface
 interface: $(RESULTS)/6_final.gds
+	python3 scripts/signed_off.py build/signoff/$(FLOW_VARIANT)/report.json $(RESULTS)/6_final.odb --check frozen
 	$(OPENROAD) -exit -no_init -python scripts/interface_start.py $(RESULTS)/6_final.odb signoff/interface_compact.def \
 		--source "the compact derivative's development build"
 
 # the derivative's own abstract, from the same build, which the view check holds every later build to
 .PHONY: abstract
 abstract: $(RESULTS)/6_final.gds
+	python3 scripts/signed_off.py build/signoff/$(FLOW_VARIANT)/report.json $(RESULTS)/6_final.odb --check frozen
 	$(OPENROAD) -exit -no_init -python scripts/abstract_lef.py $(RESULTS)/6_final.odb build/abstract_compact.lef
 	{ echo "# Abstract of the compact derivative, written by 'make abstract FLOW_VARIANT=compact' with"; \
 	  echo "# scripts/abstract_lef.py from the routed database of its development build."; \
