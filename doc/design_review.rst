@@ -336,6 +336,68 @@ rest of the plan and the released design, by reading only. Seven findings were t
      - 65 pins, the 64 sample bits and ``sample_tvalid``, about 1.0 um apart.
      - The floorplan check (pin sides) and ``flow/compact/pins_start.py``
 
+Three choices of the derivative's first build went beyond the plan: no root delay buffers in its clock tree, an
+interpolator region and channel sized at the derivative's planned starting utilization of 64%, and the rule that
+places its pins. They were reviewed, with the variant logic of the checkout, by one reviewer who had no part in them,
+by reading the files and the trial's databases. Seven findings were taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 29 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 36
+     - The trial at global route was judged on its drop but not on its power, and 2.1 leaves 0.06 mW to the goal.
+       With 2.1's workload activity the trial read 65.97 mW at SS, against 65.50 mW on 2.1's routed database, and its
+       wire was 5% longer on a die 15% smaller.
+     - High
+     - The trial is judged on its power against 2.1's global route with the same activity (66.04 mW at SS), and the
+       placement density is raised (finding 38).
+     - ``power_mw`` in the sign-off of the derivative's development build
+   * - 37
+     - Without root delay buffers the ``clk`` pin drove the tree builder's delay buffers 35 um and more away, 17 fF
+       of wire. The chip's driver then set 24 ps of the mean arrival, against 10 ps in 2.1, and the port registers
+       spread from -17 to +43 ps around the mean, which costs about 12 ps of the 40 ps port skew.
+     - Medium
+     - A BUFx16f beside the pin drives every load of ``clk`` (``flow/compact/clock_tree_repair.tcl``).
+     - ``port_skew_ns`` and the views' clock report against sign-off's clock arrival
+   * - 38
+     - The interpolator region is sized at 64%, but the placer aimed at the platform's density of 0.60. The region
+       came out at 63%, the strip over the datapath column at 54% (2.1: 10%), and the nets of the interpolator's
+       registers reached cells in the channel across the column, where global route overflowed.
+     - Medium
+     - ``PLACE_DENSITY`` of 0.68 for the derivative (``flow/compact/place.mk``).
+     - The second trial at global route (run record Release 3.0)
+   * - 39
+     - The derivative's abstract and interface had no rule that tied them to a signed-off build, so ``make abstract``
+       on an unjudged database would make the view check compare a LEF with itself, and the pins were still placed
+       from the generated start file.
+     - Medium
+     - ``make interface`` and ``make abstract`` refuse a database that no sign-off run judged with ``frozen``
+       passed. The first build is signed off by a sign-off run of its own before either is written, and the pins are
+       then placed from the derivative's interface file.
+     - ``scripts/signed_off.py``, seen to refuse another database and a failed check
+   * - 40
+     - ``compact_eco`` read no settings of the derivative, so its spare table would overwrite 2.1's and its views and
+       checks would run with the base's configuration.
+     - Medium
+     - Every variant named ``compact`` or ``compact_*`` reads ``flow/compact/variant.mk``.
+     - The ECO trial on the derivative, with ``doc/spares.csv`` unchanged
+   * - 41
+     - A trial of the derivative under a name of its own read no settings and built 2.1's outline.
+     - Low
+     - As for finding 40.
+     - ``floorplan.json`` of such a trial
+   * - 42
+     - The base had not been rebuilt since ``flow/clock_tree_repair.tcl``, one of its stage inputs, was edited.
+     - Low
+     - A clean clone is rebuilt at 8 threads and held to 2.1's release database by ``make base-hash``.
+     - ``make base-hash``
+
 Budgets that close
 ------------------
 

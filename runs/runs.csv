@@ -45,3 +45,6 @@ eco_trial_first,eco_trial_2_1.rst,trial ECO of tests/eco/trial on the routed bas
 eco_trial_slew,eco_trial_2_1.rst,trial ECO of tests/eco/trial on the routed base power_slew (the same checks pass and fail),19.3,0,9.0,0,0,5895,37663
 eco_trial_2_1,eco_trial_2_1.rst,trial ECO of tests/eco/trial on the routed base power_dev (24 passed; frozen and equiv and every layout and timing check pass; 14 spare gates and 1 spare flop; M1 to M7 and V1 to V6 changed; V7 to M9 unchanged),31.1,0,8.6,0,0,5897,37674
 release_2_1,release_2_1.rst,release (clean clone of 406a1dc; SIGNOFF PASS with the release bars; its own report read: 102 of 103 figures equal to power_dev and the same 6_final.odb; only the RTL simulation time differs; lock not applicable without the locked limits beside the clone),30.9,0,12.7,0,0,5897,37674
+compact_floorplan,release_3_0.rst,global route of the compact derivative; first trial (no overflow after 5 extra iterations; M2 46.2%; wire 279.5 mm; 65.97 mW at SS with 2.1 activity; drop 2.32% VDD; detailed route stopped after its review),0.8,0,,0,,7177,
+compact_density,release_3_0.rst,global route of the compact derivative; second trial with placement density 0.68 and a clk pin buffer (no overflow after 2 extra iterations; M2 43.5%; wire 260.1 mm; 65.94 mW at SS; drop 2.30% VDD),4.8,0,,0,,7175,
+base_rebuild,release_3_0.rst,clean clone of 1c9ca80 built to GDS on 8 threads; make base-hash PASS (6_final.odb SHA-1 84dc75e4 equal to release 2.1's),30.9,0,12.7,0,0,5897,37674
