@@ -256,7 +256,7 @@ $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/$(DESIGN)_%.s
 PYTHON_EXE ?= python3
 
 picture: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef
-	$(PYTHON_EXE) scripts/layout_picture.py $^ doc/images/layout.png
+	$(PYTHON_EXE) scripts/layout_picture.py $^ $(or $(VARIANT_PICTURE),doc/images/layout.png)
 
 # each view damaged once in a copy, which its check must then fail
 .PHONY: views-damage

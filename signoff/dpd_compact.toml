@@ -10,11 +10,12 @@ synth = "build/dpd/results/asap7/dpd/$variant/1_2_yosys.v"
 odb = "build/dpd/results/asap7/dpd/$variant/6_final.odb"
 gds = "build/dpd/results/asap7/dpd/$variant/6_final.gds"
 
-# The derivative keeps 1.0's ports and the edge and order of every pin on an outline of its own.
+# The derivative's pins, their order and its outline are held to its own interface, written from its development
+# build after that build's frozen check had held its ports and each pin's edge and order to release 1.0's.
 [frozen]
-start = "signoff/interface_1_0.def"
-keep = ["ports", "pin_order"]
-reason = "the derivative keeps the ports of release 1.0 and each pin's edge and order along it"
+start = "signoff/interface_compact.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the chips that take the derivative's abstract hold its outline and pins"
 
 # the grade of release 2.0, 1.25 GHz and two samples a cycle
 [[goal]]

@@ -1,3 +1,5 @@
 # floorplan of the compact derivative
-# Pins keep 1.0's edges and order on the derivative's outline (flow/compact/pins_start.py).
-export INTERFACE_DEF = $(FLOORPLAN_BUILD_DIR)/pins_start.def
+# Pins come from the derivative's own interface, written from its development build (make interface), whose pins
+# flow/compact/pins_start.py had placed on 1.0's edges in 1.0's order.
+compact_floorplan_scripts := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export INTERFACE_DEF = $(abspath $(compact_floorplan_scripts)/../../signoff/interface_compact.def)

@@ -13,32 +13,31 @@ include flow/compact/outline.mk
 # The view check holds the derivative's LEF to its own abstract, and its spares have a table of their own.
 VARIANT_REFERENCE_LEF := signoff/abstract_compact.lef
 VARIANT_SPARE_TABLE := doc/spares_compact.csv
-
-# pins on 1.0's edges in 1.0's order
-COMPACT_PINS := $(PLAN)/pins_start.def
+VARIANT_PICTURE := doc/images/layout_compact.png
 
 # This file only joins the variant to the Makefile, so it is no stage's input.
 outline_INPUTS += flow/compact/outline.mk
-floorplan_INPUTS += flow/compact/config.mk flow/compact/floorplan.mk flow/compact/pins_start.py
-place_INPUTS += flow/compact/pins_start.py flow/compact/place.mk
+floorplan_INPUTS += flow/compact/config.mk flow/compact/floorplan.mk signoff/interface_compact.def
+place_INPUTS += flow/compact/place.mk signoff/interface_compact.def
 cts_INPUTS += flow/compact/cts.mk flow/compact/clock_tree_repair.tcl
 
-$(COMPACT_PINS): signoff/interface_1_0.def $(PLAN)/floorplan.json flow/compact/pins_start.py
-	python3 flow/compact/pins_start.py signoff/interface_1_0.def $(PLAN)/floorplan.json $@
-
-$(RESULTS)/2_floorplan.odb: $(COMPACT_PINS)
+# pins on 1.0's edges in 1.0's order, from which the derivative's development build took its pins
+.PHONY: pins-start
+pins-start: $(PLAN)/floorplan.json
+	python3 flow/compact/pins_start.py signoff/interface_1_0.def $(PLAN)/floorplan.json $(PLAN)/pins_start.def
 
 # the derivative's own interface, written from its development build once sign-off's frozen check has held that
 # build's ports and each pin's edge and order to 1.0's
+# Neither this nor the abstract depends on the stages, since the interface is itself an input of the floorplan.
 .PHONY: interface
-interface: $(RESULTS)/6_final.gds
+interface:
 	python3 scripts/signed_off.py build/signoff/$(FLOW_VARIANT)/report.json $(RESULTS)/6_final.odb --check frozen
 	$(OPENROAD) -exit -no_init -python scripts/interface_start.py $(RESULTS)/6_final.odb signoff/interface_compact.def \
 		--source "the compact derivative's development build"
 
 # the derivative's own abstract, from the same build, which the view check holds every later build to
 .PHONY: abstract
-abstract: $(RESULTS)/6_final.gds
+abstract:
 	python3 scripts/signed_off.py build/signoff/$(FLOW_VARIANT)/report.json $(RESULTS)/6_final.odb --check frozen
 	$(OPENROAD) -exit -no_init -python scripts/abstract_lef.py $(RESULTS)/6_final.odb build/abstract_compact.lef
 	{ echo "# Abstract of the compact derivative, written by 'make abstract FLOW_VARIANT=compact' with"; \
