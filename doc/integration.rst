@@ -46,6 +46,139 @@ What the chip's integration must take into account:
   (Hand-off views).
 - The 554 spare cells stay on their planned sites, as in 2.0, and none of them is in use (Spare cells).
 
+Release 3.0, the compact derivative
+-----------------------------------
+
+Release 3.0 is 2.1 on a smaller outline for chips that take a new abstract. It is no drop-in for 2.1: the outline,
+the pin places and the supply straps are its own, and the chip must take every view of 3.0. What stays is 2.1's
+function and synthesis, the register map (``ID`` keeps revision 2), the latency of 13 cycles, the port names, the
+edge of each port and the order of the pins along each edge. Its figures come from its development build (run
+``compact_dev``) and the views that ``make views FLOW_VARIANT=compact`` wrote from it. That build misses the power
+goal by 0.02 mW, so 3.0 is not signed off (README).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 3.0
+     - 2.1
+   * - Die (origin at the southwest corner)
+     - 131.220 by 87.480 um, 11,479.1 um2
+     - 142.722 by 95.040 um, 13,564.3 um2
+   * - Core
+     - 126.900 by 83.160 um, from (2.160, 2.160)
+     - 138.402 by 90.720 um, from (2.160, 2.160)
+   * - Keep-out
+     - 21.870 um square, from (109.350, 65.610) to the northeast die corner
+     - 23.760 um square, from (118.962, 71.280)
+   * - Footprint (die less the keep-out)
+     - 11,000.8 um2
+     - 12,999.8 um2
+
+The keep-out holds no row, cell, pin or M1 to M7 shape, as in 2.1, and only the block's M8 and M9 straps cross it.
+The interface of 3.0 is ``signoff/interface_compact.def`` and its abstract ``signoff/abstract_compact.lef``, both
+written from the development build. Sign-off's frozen check holds the pins, pin order and outline of later builds to
+the interface, and the view check holds their LEF to the abstract.
+
+.. list-table:: Signal pins of 3.0 (centres along the edge)
+   :header-rows: 1
+   :widths: 14 36 25 25
+
+   * - Edge
+     - Pins, in 1.0's order
+     - Span (um)
+     - Spacing (um)
+   * - West (M4)
+     - 18: ``symbol_tdata``, ``symbol_tready``, ``symbol_tvalid``
+     - y = 27.756 to 44.748, as in 2.1
+     - 0.960 to 1.008
+   * - North (M5)
+     - 50: ``error_tdata``, ``error_tready``, ``error_tvalid``
+     - x = 18.876 to 43.452, as in 2.1
+     - 0.480 to 0.528
+   * - East (M4)
+     - 65: ``sample_tdata`` with both phases of a bit side by side, and ``sample_tvalid``
+     - y = 2.508 to 64.188
+     - 0.912 to 1.056
+   * - South (M5)
+     - 105: scan, test, register port, ``rst_n``, ``clk``, ``reg_rdata``, ``reg_ack``, ``scan_out``
+     - x = 40.572 to 128.844
+     - 0.816 to 0.912
+
+The west and north pins face the table columns and the queue, which keep their sites, so they keep 2.1's places. The
+south and east pins face the interpolator, whose region shrinks with the die, and their places along the edge are
+2.1's scaled by the die's width (0.9194) and height (0.9205) and put on the track grid.
+
+``VDD`` and ``VSS`` are 12 vertical M9 straps each, 1.6 um wide, 10.8 um apart, ``VSS`` from x = 5.36 um and ``VDD``
+from x = 8.16 um as in 2.1, from y = 2.151 um to 85.329 um (``VSS``) and 85.36 um (``VDD``). Every strap layer keeps
+2.1's widths, pitches and offsets, with the extra M6 pair over the queue, which keeps its site.
+
+The mean arrival of ``clk`` at the registers moves by less than 2 ps from 2.1's. By the views' clock report with the
+pin driven (``dpd_slow.clocks.rpt``, ``dpd_fast.clocks.rpt``) it is 229.83 ps at SS and 142.95 ps at FF, against
+228.59 and 141.53 ps, and by sign-off's own measure 233.6 and 145.1 ps, against 232.3 and 143.6 ps. The tree differs
+from 2.1's at its root. The tree builder put delay buffers of its own ahead of the register root to balance it against
+the gated branches, so the two root delay buffers of 2.1 are left out, and one BUFx16f beside the ``clk`` pin drives
+the whole tree. The latest ``clk`` arrival is at the upper adaptation table macro (``u_adapt_high``, 269.2 ps at SS
+with the pin driven). Port skew is 20.5 ps and clock skew 36.2 ps at sign-off (2.1: 23.8 and 40.8 ps).
+
+.. list-table:: Power of 3.0 at TT with the workload, by class (``flow/power_breakdown.tcl``)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - 3.0 (mW)
+     - 2.1 (mW)
+     - Difference
+   * - Clock tree
+     - 4.338
+     - 4.318
+     - +0.020
+   * - Register clock pins
+     - 6.847
+     - 6.848
+     - -0.001
+   * - Register data
+     - 4.905
+     - 4.929
+     - -0.024
+   * - Logic
+     - 9.027
+     - 9.030
+     - -0.003
+   * - Repair buffers
+     - 1.077
+     - 1.044
+     - +0.033
+   * - Scan path hold chains
+     - 0.021
+     - 0.012
+     - +0.009
+   * - Hold buffers, functional
+     - 0.660
+     - 0.614
+     - +0.046
+   * - Leakage
+     - 0.063
+     - 0.063
+     - 0
+   * - Macros (estimates)
+     - 43.070
+     - 43.070
+     - 0
+   * - Sign-off total
+     - 70.07
+     - 69.99
+     - +0.08
+
+The parts add to sign-off's total within 0.09% for both. By unit, the difference lies in the tables and read
+registers (+0.052 mW, mostly hold chains at the upper macros' inputs) and the products of the interpolator (+0.051
+mW), against 0.025 mW less in its pre-adders.
+
+Sign-off's static drop at TT is 1.87% (2.1: 1.79%). With the workload at SS the flow's analysis
+(``make ir-workload``) gives the figures below, against 2.1's 2.20% and 2.00%, so the chip's grid keeps the rest of
+the 3% of the supply.
+
 Outline and keep-out
 --------------------
 

@@ -1315,3 +1315,9 @@ PASS at 69.99 mW against the goal of 70.05 mW, with setup +30.9 ps at SS, hold +
 ``clk`` 7.2 ps later at SS and 3.4 ps later at FF than in 2.0 by the views' clock report, and its figures are
 recorded. Release 2.1 is commit ``406a1dc``, built from a clean checkout and passed with the release bars (run
 ``release_2_1``).
+
+Release 3.0, the compact derivative (Release 3.0: the compact derivative), is built beside 2.1 as the flow variant
+``compact``. Its development build (run ``compact_dev``, run record Release 3.0: the compact derivative) passed every
+check of sign-off but ``goals``, on 70.07 mW against the power goal of 70.05 mW, and ``record``, which has no figures
+of the derivative yet. Setup held +24.6 ps at SS and hold +14.1 ps at FF on the outline of 131.220 by 87.480 um. 3.0
+is not signed off, and work on its power goes on.

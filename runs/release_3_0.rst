@@ -122,3 +122,104 @@ Both fixes went into the second trial (run ``compact_density``): a placement den
 The activity of 2.1's sign-off run matched 98.9% of the second trial's pins (the rest are repair buffers of other
 names), so its power is slightly low. The wire is now shorter than 2.1's, and the register read crossing has +60.6 ps
 at global route. Detailed routing was started on this database.
+
+Development build
+-----------------
+
+The second trial was routed and finished (run ``compact_dev``), and ``signoff run signoff/dpd_compact.toml`` judged it
+with the frozen check holding the ports and each pin's edge and order to 1.0's interface::
+
+    PASS  frozen       2 of 2 items passed, 65 s
+    FAIL  goals        5 of 6 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL dpd_compact (not signed off): 29 passed; failed: goals, record; not applicable: antenna, rebuilt, levels
+
+``record`` had no row of ``dpd_compact`` yet. The goal that failed is the power, 70.07 mW against at most 70.05 mW.
+Every other check passed, and so did the scan shift and scan capture simulations and the routed-design check on the
+same database (spare reach 14.9 um against at most 15.0 um). From this build ``make interface`` and ``make
+abstract`` wrote ``signoff/interface_compact.def`` and ``signoff/abstract_compact.lef``, whose 238 signal pins are
+those that ``flow/compact/pins_start.py`` had placed.
+
+.. list-table:: Development build against 2.1 (sign-off figures)
+   :header-rows: 1
+
+   * - Figure
+     - 2.1 (``release_2_1``)
+     - 3.0 (``compact_dev``)
+   * - Die area
+     - 13,564.3 um2
+     - 11,479.1 um2 (-15.4%)
+   * - Setup at SS / TT / FF, functional
+     - +30.9 / +107.8 / +147.9 ps
+     - +24.6 / +97.7 / +136.1 ps
+   * - Hold at FF, functional / shift
+     - +14.8 / +12.7 ps
+     - +15.1 / +14.1 ps
+   * - Mean arrival of ``clk`` at SS / FF (sign-off)
+     - 232.3 / 143.6 ps
+     - 233.6 / 145.1 ps
+   * - Clock skew, port skew
+     - 40.8, 23.8 ps
+     - 36.2, 20.5 ps
+   * - Power at TT with the workload
+     - 69.99 mW
+     - 70.07 mW
+   * - Cell area, cells
+     - 5,896.9 um2, 37,674
+     - 5,900.9 um2, 37,732
+   * - Wire length
+     - 204.8 mm
+     - 197.1 mm
+   * - Static drop (sign-off, TT)
+     - 1.79%
+     - 1.87%
+
+The power breakdown (``flow/power_breakdown.tcl`` on both databases with their own workload activity) puts the
+0.08 mW in the functional hold buffers (+0.046 mW, 1,509 cells against 1,399), the repair buffers (+0.033 mW), the
+clock tree (+0.020 mW) and the scan paths (+0.009 mW), against 0.024 mW less in the register data. Of the hold chains
+that end at functional pins, those at the table macros' inputs grew most: 42 against 31 at the upper adaptation
+macro and 37 against 31 at the upper datapath macro.
+
+Attempts on the power goal
+--------------------------
+
+The development build itself was the first attempt: its placement density and clock pin buffer came from causes read
+in the first trial, and they shortened the wire below 2.1's, but the power stayed 0.02 mW over the goal.
+
+The second attempt (run ``compact_hold``) took the cause from the breakdown, the functional hold buffers, and
+repaired hold to a margin of 15 ps instead of 20 (``HOLD_SLACK_MARGIN``, as a trial of its own). The flow then
+placed 1,357 hold buffers instead of 1,899 and 1,067 scan path gates instead of 2,660, and the cells fell to 35,595
+(5,721.2 um2)::
+
+    FAIL  clocks       slew/func/TT: 68.345 ps (at most 60), u_interpolator.booth_two[11]$_DFF_P_/CLK; 8 of 5353 pins over
+    SIGNOFF FAIL dpd_compact (not signed off): 29 passed; failed: clocks, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``compact_dev``
+     - ``compact_hold``
+   * - Power at TT with the workload
+     - 70.07 mW
+     - 69.96 mW
+   * - Setup at SS
+     - +24.6 ps
+     - +15.1 ps
+   * - Hold at FF, functional / shift
+     - +15.1 / +14.1 ps
+     - +8.6 / +8.6 ps
+   * - Clock slew at TT (sign-off limit 60 ps)
+     - 40.8 ps
+     - 68.3 ps
+   * - Wire length
+     - 197.1 mm
+     - 192.6 mm
+
+It met the power goal by 0.09 mW, but a leaf of the rebuilt tree broke the clock slew limit, setup kept only 0.1 ps
+over its +15 ps, and hold at FF fell to +8.6 ps, which leaves little of the 4 to 6 ps that a chip's flat timing reads
+worse. The margin was therefore not taken.
+
+A third attempt (run ``compact_delay``) gave the tree builder a delay buffer derate of 0.2, to have it insert fewer of
+the delay buffers that the derivative's tree has ahead of its register root (5 against 1 in 2.1). The log shows the
+same 5 buffers inserted, so the setting does not reach their count, and the attempt does not count among the three.

@@ -43,6 +43,45 @@ class and unit (`make power-breakdown`) adds to sign-off's total within 0.09%, a
 Open items stand in `tb/pending`, which the locked bench allows; it holds one row that lets the project list items,
 and no item is listed.
 
+### Release 3.0, the compact derivative (not signed off)
+
+![routed dpd, compact derivative](doc/images/layout_compact.png)
+
+Routed `dpd` of the compact derivative, development build (run `compact_dev`), drawn from its hand-off GDS as above.
+
+Release 3.0 is 2.1's function on an outline of 131.220 by 87.480 um, 11,479.1 um2, which saves 2,085.2 um2 (15.4%) of
+2.1's die, for chips that take a new abstract. It is built from this checkout as the flow variant `compact`
+(`flow/compact/`, `signoff/dpd_compact.toml`), beside 2.1, and `make signoff` builds and signs off both. **3.0 is not
+signed off:** its development build (run `compact_dev`, the sources of commit `c325018`) draws 70.07 mW against the
+goal of at most 70.05 mW, and sign-off's `goals` check fails on it. Every other check of sign-off passed on that
+build, as did the project's own checks. Its figures are not yet recorded, so `record` fails too. Two attempts on the
+power are recorded in `runs/release_3_0.rst`, and 2.1 remains the signed-off release.
+
+| Target | 3.0 (run `compact_dev`) | 2.1 (run `power_dev`) | State of 3.0 |
+|---|---|---|---|
+| Outline: 1.5:1, at most 11,529 um2 (85% of 2.1's die), whole rows and sites, margin of eight rows | 131.220 x 87.480 um, 11,479.1 um2 (`goals` die_area_um2 PASS) | 142.722 x 95.040 um, 13,564.3 um2 | met |
+| Keep-out: NE square of a quarter of the height, whole rows, only M8/M9 power over it | 21.87 um square; no row, cell, pin or M1-M7 shape (own check) | 23.76 um | met |
+| Pins on 1.0's edges in 1.0's order, then frozen to the derivative's own interface | `frozen` ports and pin_order against 1.0 PASS on this build; later builds: pins, pin_order and outline against `signoff/interface_compact.def` PASS | pins, order and outline of 1.0 | met |
+| Setup at SS at least +15 ps; adaptation update at least +100 ps | +24.6 ps (func, SS), +97.7 TT, +136.1 FF; update +159.9 ps | +30.9; +176.3 | met |
+| Hold at every corner | func +15.1 ps FF, +27.1 TT, +43.7 SS; shift +14.1 FF | +14.8; +12.7 | met |
+| Power at TT with the workload at most 70.05 mW | 70.07 mW | 69.99 mW | **missed by 0.02 mW** |
+| Static drop at SS with the workload at most 2.7% per rail (`make ir-workload`); sign-off's `ir` within 3% | 2.30% VDD, 2.13% VSS at 65.57 mW; sign-off 1.87% | 2.20%, 2.00%; 1.79% | met |
+| Port skew at most 40 ps; slews repaired with 10% margin; SLVT at most 28%; no RVT | 20.5 ps; `electrical` PASS; 1.5% SLVT (559 of 37,732); no RVT | 23.8 ps; 1.5% | met |
+| Bit slices within one row height of their sites | 3,796 registers within 0.27 um | same | met |
+| 554 spares in 2.1's mix, every control cell within 15 um of each kind | 554 in 44 clusters; farthest control cell 14.9 um | 13.2 um | met |
+| Same RTL and synthesis at 800 ps; period 0.8 ns; 2.5 GS/s | synthesized netlist byte-identical to the base's; `goals` PASS | same | met |
+| Scan: shift, and load, capture and unload on the routed netlist | `make scan-shift` and `make scan-capture` PASS (5,274 flops, 5,155 against the RTL, 119 against the macro read data) | both PASS | met |
+| DRC and LVS | 0 markers beyond the 23,929 of the stock rules; LVS PASS | 0 beyond 21,042 | met |
+| Views: GDS, LEF, SS/FF Liberty, netlist, STIL, SPEF, SDC | `make views FLOW_VARIANT=compact`: 22 checks pass, LEF held to `signoff/abstract_compact.lef` | 22 | met |
+
+The mean arrival of `clk` moves by less than 2 ps from 2.1's (views' report with the pin driven: 229.83 ps at SS and
+142.95 ps at FF, against 228.59 and 141.53 ps). The integration notes give the derivative's outline, pins, straps,
+power by class and the chip's share of the drop (Release 3.0, the compact derivative).
+
+The base variant is held to 2.1: `make base-hash` compares its routed database with 2.1's release run by SHA-1 at 8
+threads, and a clean clone of commit `1c9ca80` rebuilt it to the same file (run `base_rebuild`). `make base-hash-damage`
+shows the comparison refusing a copy with one filler cell moved.
+
 Releases are named by commit, and `doc/releases.csv` lists them:
 
 | Version | Commit | Built by |
@@ -59,8 +98,10 @@ interface (`signoff/interface_1_0.def`), and `make reference-lef` writes the abs
 (`signoff/abstract_1_2.lef`), which the view check holds the LEF to.
 
 Still open, and not part of any target: the control mutant that removes the reset of the interpolator's delay line
-survives (see Verification), the scan shift simulation holds `scan_en` at 1 and simulates no capture cycle through the
-new scan path gates, and figures that rest on the register-file macros are estimates.
+survives (see Verification), and figures that rest on the register-file macros are estimates. The scan capture
+simulation (`make scan-capture`) now loads, captures with `scan_en` at 0 and unloads through the scan path
+gates (2,694 in 2.1, 2,660 in the derivative) on the routed netlists of both, and passes on both; the capture edge
+itself is not timed.
 
 The table gives 2.1's figures from its development build (run `power_dev`, the sources of commit `406a1dc`),
 whose figures the release run `release_2_1` repeated (its own report read), beside those of release 2.0 (run `grade_dev`). The targets of the specification are those of
@@ -130,7 +171,7 @@ used, and none of its files is copied here.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, coverage and mutants on the RTL, then the flow at 800 ps through placement with its checks, the floorplan check and `signoff run --early` |
+| `make ci` | The test command: lock, design, bench, coverage and mutants on the RTL, then the flow of both variants at 800 ps through placement, side by side, with their checks, the floorplan check and `signoff run --early` |
 | `make final` | The release database: the whole flow on `rtl/` (flow variant `base`, the default) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route` | The flow stage by stage; each saves its database under `build/dpd` and is redone only when its inputs' content changes |
 | `make bench` | `signoff run signoff/dpd.toml --only lock,design,bench,coverage,mutants` |
@@ -140,12 +181,17 @@ used, and none of its files is copied here.
 | `make ir`, `make ir-workload` | Static IR drop at SS with the M9 feeds, at the flow's power and at the workload's (after a sign-off run) |
 | `make update-path` | Worst setup slack of the one-cycle adaptation update at SS (in a metal-only change also in its base and through each tapped net) |
 | `make scan-enable` | Slew and capacitance on the fanout of `scan_en` at SS and FF, with its case analysis removed |
-| `make signoff` | The release database, its views, the sign-off run with `signoff/dpd.toml`, then `four-state`, `scan-shift`, `check-routed`, `ir`, `ir-workload`, `update-path` and `scan-enable` |
+| `make signoff` | Both releases side by side, 2.1 (`base`, 8 threads) and 3.0 (`compact`, 7 threads): each database, its views, its sign-off run, then `scan-shift`, `scan-capture`, `check-routed`, `ir`, `ir-workload`, `update-path`, `scan-enable` and, for the base, `base-hash`; then `four-state` on the RTL |
+| `make signoff-variant FLOW_VARIANT=...` | The same for one variant, such as `compact_eco` |
+| `make base-hash`, `make base-hash-damage` | The base's routed database against 2.1's release run by SHA-1 (`doc/releases.csv`); the comparison seen to refuse a changed copy |
+| `make scan-capture`, `make scan-capture-damage` | Load, one capture edge with `scan_en` at 0, and unload on the routed netlist, each flop against the RTL's next state or the macro read data; seen to fail on a damaged scan path gate and on a damaged functional gate |
+| `make ir-grt` | Static drop and power of a global route with a sign-off run's workload activity, to judge a floorplan trial |
+| `make interface FLOW_VARIANT=compact`, `make abstract FLOW_VARIANT=compact` | The derivative's own interface and abstract, written only from a build whose sign-off run passed `frozen` |
 | `make previous`, `make compare`, `make compare-damage` | Release 2.0 built in a clone of its commit (`build/release_2_0`); every endpoint of this synthesis proved against 2.0's, a register behind a clock gate compared as the gate's enable selecting its data or its held value; that comparison seen to fail on damaged inputs, a new gate without its reset term among them |
 | `make power-breakdown`, `make power-previous`, `make power-damage` | Power at TT with the workload split by class and by unit, for this build (after a sign-off run) and for release 2.0 in its clone, the parts held to sign-off's total within 1%; the breakdown seen to fail on a wrong total and on a short activity |
 | `make grade-timing`, `make reference-lef` | Release 1.2 built in a clone of its commit (`build/release_1_2`); its routed database timed at 800 ps; its abstract written to `signoff/abstract_1_2.lef` |
 | `make spare-table`, `make spares-damage` | Lists the spare cells and their places in `doc/spares.csv`; damages the spares of a copy and expects the routed-design check to fail on each |
-| `make eco`, `make eco-layers`, `make eco-patch-damage` | A metal-only change: the patches of `eco/` (or of `ECO_PATCH_DIR`, such as the trial `tests/eco/trial`) on a copy of `rtl/`, mapped onto the spares of the routed base (variant `eco`, judged by `signoff/dpd_eco.toml`); the GDS layers that the change alters; the copy seen to fail on a stale patch |
+| `make eco`, `make eco-layers`, `make eco-patch-damage` | A metal-only change: the patches of `eco/` (or of `ECO_PATCH_DIR`, such as the trial `tests/eco/trial`) on a copy of `rtl/`, mapped onto the spares of the routed base (variant `eco`, judged by `signoff/dpd_eco.toml`; with `FLOW_VARIANT=compact` the derivative is the base, variant `compact_eco`, judged by `signoff/dpd_compact_eco.toml`); the GDS layers that the change alters; the copy seen to fail on a stale patch |
 | `make interface-start` | Builds release 1.0 from its commit and writes the start file of the frozen check, `signoff/interface_1_0.def` |
 | `python3 tests/cases/generate.py` | Writes the bench's vectors from the reference model |
 
@@ -162,7 +208,7 @@ used, and none of its files is copied here.
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | OpenROAD-flow-scripts configuration and hooks: outline, keep-out, macros, pins, power grid, bit slices, scan swap, spare cells, the ECO stage |
 | `scripts/` | Flow checks and pictures |
-| `signoff/` | Sign-off configurations of the release (`dpd.toml`) and of a metal-only change (`dpd_eco.toml`), the specification's locked limits, the interface of release 1.0 and the abstract of release 1.2 |
+| `signoff/` | Sign-off configurations of 2.1 (`dpd.toml`), of the compact derivative (`dpd_compact.toml`) and of a metal-only change of each (`dpd_eco.toml`, `dpd_compact_eco.toml`), the specification's locked limits for each (`dpd.limits.toml`, `dpd_compact.limits.toml`), the interfaces of release 1.0 and of the derivative, and the abstracts of release 1.2 and of the derivative |
 | `eco/` | Patches of a metal-only change of the release; none is pending |
 | `tests/` | Test inputs of the project's own checks: damaged netlists, views and spares, and the trial change of the ECO stage |
 | `doc/` | Plan (the specification), Interface, integration notes, design review |
