@@ -175,9 +175,31 @@ The parts add to sign-off's total within 0.09% for both. By unit, the difference
 registers (+0.052 mW, mostly hold chains at the upper macros' inputs) and the products of the interpolator (+0.051
 mW), against 0.025 mW less in its pre-adders.
 
-Sign-off's static drop at TT is 1.87% (2.1: 1.79%). With the workload at SS the flow's analysis
-(``make ir-workload``) gives the figures below, against 2.1's 2.20% and 2.00%, so the chip's grid keeps the rest of
-the 3% of the supply.
+Sign-off's static drop at TT is 1.87% (2.1: 1.79%). The block is held to at most 2.7% on each rail at SS with the
+workload, and the chip's grid keeps the rest of the 3% of the supply. The flow's analysis (``make ir-workload``, each
+M9 strap held at the supply along its length, macro power by the specification's estimates) gives:
+
+.. list-table:: Static drop at SS, 0.63 V, with the workload (estimates)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Release
+     - VDD
+     - VSS
+     - Chip's share left, VDD
+     - Chip's share left, VSS
+   * - 3.0 (65.57 mW at SS)
+     - 14.5 mV (2.30%)
+     - 13.4 mV (2.13%)
+     - 4.4 mV (0.70%)
+     - 5.5 mV (0.87%)
+   * - 2.1 (65.50 mW at SS)
+     - 13.9 mV (2.20%)
+     - 12.6 mV (2.00%)
+     - 5.0 mV (0.80%)
+     - 6.3 mV (1.00%)
+
+The worst pin of both rails is at the queue macro, whose site and grid are those of 2.1.
 
 Outline and keep-out
 --------------------
