@@ -48,3 +48,5 @@ release_2_1,release_2_1.rst,release (clean clone of 406a1dc; SIGNOFF PASS with t
 compact_floorplan,release_3_0.rst,global route of the compact derivative; first trial (no overflow after 5 extra iterations; M2 46.2%; wire 279.5 mm; 65.97 mW at SS with 2.1 activity; drop 2.32% VDD; detailed route stopped after its review),0.8,0,,0,,7177,
 compact_density,release_3_0.rst,global route of the compact derivative; second trial with placement density 0.68 and a clk pin buffer (no overflow after 2 extra iterations; M2 43.5%; wire 260.1 mm; 65.94 mW at SS; drop 2.30% VDD),4.8,0,,0,,7175,
 base_rebuild,release_3_0.rst,clean clone of 1c9ca80 built to GDS on 8 threads; make base-hash PASS (6_final.odb SHA-1 84dc75e4 equal to release 2.1's),30.9,0,12.7,0,0,5897,37674
+compact_dev,release_3_0.rst,development build of the compact derivative (commit c325018 rebuilt to the same database); SIGNOFF FAIL on goals (power 70.07 mW against 70.05) and record (no figures yet); frozen; views; scan shift and capture; update path +159.9 ps and drop 2.30% pass,24.6,0,14.1,0,0,5901,37732
+compact_hold,release_3_0.rst,trial of the compact derivative with a hold margin of 15 ps; 69.96 mW; SIGNOFF FAIL on clocks (slew 68.3 ps at TT over 60) and record; setup +15.1 ps; hold +8.6 ps; not taken,15.1,0,8.6,0,0,5721,35595
