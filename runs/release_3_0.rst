@@ -223,3 +223,17 @@ worse. The margin was therefore not taken.
 A third attempt (run ``compact_delay``) gave the tree builder a delay buffer derate of 0.2, to have it insert fewer of
 the delay buffers that the derivative's tree has ahead of its register root (5 against 1 in 2.1). The log shows the
 same 5 buffers inserted, so the setting does not reach their count, and the attempt does not count among the three.
+
+Views, spares and record
+------------------------
+
+``make views FLOW_VARIANT=compact`` wrote the derivative's views from ``compact_dev``, and their check passed 22
+items, with the LEF held to ``signoff/abstract_compact.lef``. That abstract was written from the same build, so on
+this build the comparison cannot differ; it holds every later build. ``tests/views/damaged_views.py`` then damaged
+each view once in a copy, and all 24 cases behaved as expected (each damage caught, the scan path gate with another
+enable among them). The spare table (``doc/spares_compact.csv``) lists 554 spares in 44 clusters in 2.1's mix, and
+``tests/spares/damaged_spares.py`` caught 7 of 7 damaged databases. Both scripts were run directly on the database,
+as ``make views-damage`` and ``make spares-damage`` run them.
+
+``signoff run signoff/dpd_compact.toml --record`` on the same database wrote the 17 figures of ``dpd_compact`` to
+``runs/signoff.csv``. It failed only ``goals``, on the power.

@@ -54,8 +54,8 @@ Release 3.0 is 2.1's function on an outline of 131.220 by 87.480 um, 11,479.1 um
 (`flow/compact/`, `signoff/dpd_compact.toml`), beside 2.1, and `make signoff` builds and signs off both. **3.0 is not
 signed off:** its development build (run `compact_dev`, the sources of commit `c325018`) draws 70.07 mW against the
 goal of at most 70.05 mW, and sign-off's `goals` check fails on it. Every other check of sign-off passed on that
-build, as did the project's own checks. Its figures are not yet recorded, so `record` fails too. Two attempts on the
-power are recorded in `runs/release_3_0.rst`, and 2.1 remains the signed-off release.
+build, as did the project's own checks, and its figures are recorded in `runs/signoff.csv` under `dpd_compact`. The
+attempts on the power are recorded in `runs/release_3_0.rst`, and 2.1 remains the signed-off release.
 
 | Target | 3.0 (run `compact_dev`) | 2.1 (run `power_dev`) | State of 3.0 |
 |---|---|---|---|
