@@ -78,6 +78,13 @@ The mean arrival of `clk` moves by less than 2 ps from 2.1's (views' report with
 142.95 ps at FF, against 228.59 and 141.53 ps). The integration notes give the derivative's outline, pins, straps,
 power by class and the chip's share of the drop (Release 3.0, the compact derivative).
 
+The ECO stage takes either release as its base. The trial change `tests/eco/trial/queue_full.patch` was mapped onto
+15 spare gates and one spare flop of the derivative's routed database and routed again (variant `compact_eco`,
+`runs/eco_trial_3_0.rst`): sign-off's frozen check found 0 base cells added, removed, resized or moved, equivalence,
+timing, routing, DRC and LVS passed, only M1 to M7 and V1 to V6 changed, and the bench checks fail on the trial's
+changed `STATUS` as in the trial on 2.1. `make scan-capture` cannot yet judge a metal-only change: it stops on the
+used spare flop, whose name is not the RTL's.
+
 The base variant is held to 2.1: `make base-hash` compares its routed database with 2.1's release run by SHA-1 at 8
 threads, and a clean clone of commit `1c9ca80` rebuilt it to the same file (run `base_rebuild`). `make base-hash-damage`
 shows the comparison refusing a copy with one filler cell moved.
