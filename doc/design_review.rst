@@ -397,6 +397,14 @@ by reading the files and the trial's databases. Seven findings were taken.
      - Low
      - A clean clone is rebuilt at 8 threads and held to 2.1's release database by ``make base-hash``.
      - ``make base-hash``
+   * - 43
+     - The derivative's table macros took more hold buffers at their inputs than 2.1's, and the power missed its
+       goal by 0.02 mW (run ``compact_dev``).
+     - -
+     - Each macro's clock buffer is driven from the parent of its nearest register leaf, one stage earlier
+       (``flow/compact/clock_tree_repair.tcl``, trial ``compact_macro``).
+     - Open: this change goes beyond the plan and has not yet been reviewed by a reviewer who had no part in it.
+
 
 Budgets that close
 ------------------

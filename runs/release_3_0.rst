@@ -237,3 +237,44 @@ as ``make views-damage`` and ``make spares-damage`` run them.
 
 ``signoff run signoff/dpd_compact.toml --record`` on the same database wrote the 17 figures of ``dpd_compact`` to
 ``runs/signoff.csv``. It failed only ``goals``, on the power.
+
+The third attempt (run ``compact_macro``) took its cause from the hold paths at the table macros' inputs. On the
+development build the upper macros' write ports kept +135 and +129 ps of setup at SS, the lower ones +56 and +50 ps,
+and their read data over +180 ps of hold at FF, while the macro clock arrived about 30 ps after the registers that
+launch into it. Each macro's clock buffer, which the base's repair hangs beside the nearest register leaf, is now
+driven from that leaf's parent net, one stage earlier, before the first timing repair
+(``flow/compact/clock_tree_repair.tcl``)::
+
+    SIGNOFF PASS dpd_compact: 31 passed; not applicable: antenna, rebuilt, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``compact_dev``
+     - ``compact_macro``
+   * - Power at TT with the workload (at most 70.05 mW)
+     - 70.07 mW
+     - 70.00 mW
+   * - Setup at SS / TT / FF
+     - +24.6 / +97.7 / +136.1 ps
+     - +24.8 / +94.5 / +134.5 ps
+   * - Hold at FF, functional / shift
+     - +15.1 / +14.1 ps
+     - +18.1 / +15.1 ps
+   * - Mean arrival of ``clk`` at SS / FF (sign-off)
+     - 233.6 / 145.1 ps
+     - 237.7 / 147.8 ps
+   * - Port skew, clock skew, clock slew
+     - 20.5, 36.2, 40.8 ps
+     - 24.7, 47.2, 39.8 ps
+   * - Cells, cell area
+     - 37,732, 5,900.9 um2
+     - 37,691, 5,895.9 um2
+
+The run passed every check, ``record`` against the figures of ``compact_dev`` among them, with 0.05 mW of margin on
+the power. The trial read the script from a copy outside the checkout, and the committed
+``flow/compact/clock_tree_repair.tcl`` is that copy, so the compact variant now builds the trial's settings. The
+compact variant itself has not yet been rebuilt with it, its own checks (views, scan capture, routed-design check,
+drop, update path) have not run on this database, and the change has had no review yet. Until a build of the
+committed sources repeats it, 3.0 stays unsigned.

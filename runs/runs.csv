@@ -51,3 +51,4 @@ base_rebuild,release_3_0.rst,clean clone of 1c9ca80 built to GDS on 8 threads; m
 compact_dev,release_3_0.rst,development build of the compact derivative (commit c325018 rebuilt to the same database); SIGNOFF FAIL on goals (power 70.07 mW against 70.05) and record (no figures yet); frozen; views; scan shift and capture; update path +159.9 ps and drop 2.30% pass,24.6,0,14.1,0,0,5901,37732
 compact_hold,release_3_0.rst,trial of the compact derivative with a hold margin of 15 ps; 69.96 mW; SIGNOFF FAIL on clocks (slew 68.3 ps at TT over 60) and record; setup +15.1 ps; hold +8.6 ps; not taken,15.1,0,8.6,0,0,5721,35595
 eco_trial_3_0,eco_trial_3_0.rst,trial ECO of tests/eco/trial on the routed compact derivative compact_dev (24 passed; frozen; equiv; timing; routing; DRC and LVS pass; 15 spare gates and 1 spare flop; M1 to M7 and V1 to V6 changed; V7 to M9 unchanged; bench checks fail on the changed STATUS; scan capture cannot map the used spare flop),27.6,0,13.9,0,0,5901,37737
+compact_macro,release_3_0.rst,trial of the compact derivative with each macro clock buffer one stage up the tree; SIGNOFF PASS (31 passed; record within 2% of compact_dev); 70.00 mW; own checks not run,24.8,0,15.1,0,0,5896,37691

@@ -22,4 +22,38 @@ if {[llength [$clock_net getITerms]] != 1} {
 }
 utl::report "Pin buffer [$buffer getName] ahead of [llength $pin_loads] loads of clk"
 
+# macro clock taps
+# On the smaller core the table macros' write ports keep over 50 ps of setup, the upper ones over 125 ps, and their
+# read data over 180 ps of hold, while their inputs took the most hold buffers. Each macro's clock buffer, which the
+# base's repair hangs beside the nearest register leaf, is driven from the leaf's parent net instead, one stage
+# earlier, before the first timing repair.
+rename repair_timing_helper base_repair_timing_helper
+proc repair_timing_helper {args} {
+  if {![info exists ::macro_taps_raised]} {
+    set ::macro_taps_raised 1
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_macro_* [$inst getName]]} {
+        continue
+      }
+      set input [$inst findITerm A]
+      set parent ""
+      foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set parent [$iterm getInst]
+        }
+      }
+      if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
+        utl::error FLW 814 "the clock net of [$inst getName] has no buffer to tap ahead of"
+      }
+      set upper [[$parent findITerm A] getNet]
+      $input disconnect
+      $input connect $upper
+      utl::report "[$inst getName] driven from [$upper getName], ahead of [$parent getName]"
+    }
+    estimate_parasitics -placement
+  }
+  base_repair_timing_helper {*}$args
+}
+
 source $::env(BASE_POST_CTS_TCL)

@@ -55,7 +55,11 @@ Release 3.0 is 2.1's function on an outline of 131.220 by 87.480 um, 11,479.1 um
 signed off:** its development build (run `compact_dev`, the sources of commit `c325018`) draws 70.07 mW against the
 goal of at most 70.05 mW, and sign-off's `goals` check fails on it. Every other check of sign-off passed on that
 build, as did the project's own checks, and its figures are recorded in `runs/signoff.csv` under `dpd_compact`. The
-attempts on the power are recorded in `runs/release_3_0.rst`, and 2.1 remains the signed-off release.
+attempts on the power are recorded in `runs/release_3_0.rst`. The third, which drives each table macro's clock buffer
+one stage further up the tree, gave SIGNOFF PASS as a trial (run `compact_macro`: 70.00 mW, setup +24.8 ps at SS,
+hold +15.1 ps at FF, `record` within 2%), and its script is now the compact variant's. The compact variant has not
+yet been rebuilt from these sources, the project's own checks have not run on that database and the change has had
+no review, so 2.1 remains the signed-off release.
 
 | Target | 3.0 (run `compact_dev`) | 2.1 (run `power_dev`) | State of 3.0 |
 |---|---|---|---|
