@@ -351,7 +351,7 @@ signoff-compact:
 	$(MAKE) --no-print-directory -j1 signoff-variant FLOW_VARIANT=compact
 
 # one variant: every stage from the sources, the command, then the checks that it does not make
-VARIANT_CHECKS = scan-shift scan-capture check-routed ir ir-workload update-path scan-enable $(if $(filter base,$(FLOW_VARIANT)),base-hash)
+VARIANT_CHECKS = scan-shift scan-capture check-routed ir ir-workload update-path scan-enable
 
 signoff-variant: final views
 	status=0; \
@@ -360,7 +360,9 @@ signoff-variant: final views
 	exit $$status
 
 # The base variant's routed database must be that of 2.1's release run, compared by SHA-1 at the release's 8
-# threads, so that no change made for another variant reaches it.
+# threads, so that no change made for another variant reaches it. The repair of the compute reset with a register
+# access open changed the RTL of both variants, so this holds only from 2.1's commit to 330e22e, and make signoff no
+# longer runs it.
 .PHONY: base-hash base-hash-damage
 base-hash: $(BASE_RESULTS)/6_final.gds
 	scripts/base_hash.sh $(BASE_RESULTS)/6_final.odb $(BASE_RELEASE_SHA1)

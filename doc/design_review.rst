@@ -82,13 +82,19 @@ Findings
        issued (Plan, Table load and readback).
      - ``queue``
    * - 10
-     - A compute reset alone replays an open register access, and the read data changes while the register side
+     - A compute reset alone lands while a register access is open. The reset clears the acknowledge before the
+       register side has seen it, or a load written at the reset edge loses its done flag, so the access is performed
+       again after the quiet window. A table access performed after the reset acts on the reset ``TABLE_ADDR``, so a
+       load overwrites entry 0 and a readback returns it. The read data could also change while the register side
        captures it.
-     - Medium
-     - The register side withdraws its request when it sees the acknowledge and captures the read data into its own
-       register. Held registers have no reset, and the compute side ignores the request for 64 ``clk`` cycles after its
-       reset (Plan, Clocks, resets and modes).
-     - ``reset_compute``
+     - High
+     - Nothing is performed at the reset edge. The compute side's request synchronizer and acknowledge have no compute
+       reset, so an access done before the reset keeps its acknowledge until the request is withdrawn. ``TABLE_ADDR``
+       has no reset. The register side captures the read data into its own register when it withdraws the request
+       (Plan, Clocks, resets and modes).
+     - ``reset_compute`` (a load and a readback of entry 94 at ``reg_clk`` 10 ns and 16.25 ns, and a ``COEF``
+       write at 10 ns, with ``rst_n`` first sampled low at each ``clk`` edge from before the request is sampled until
+       after ``reg_ack`` rises)
    * - 11
      - A single pilot point cannot represent scrambled pilots, which are turned in steps of 90 degrees.
      - High

@@ -832,8 +832,8 @@ registers by the mean arrival in the table, so that the neighbours' registers an
 edge. The models let the chip's tree builder and timer take this from the clock tree arcs.
 
 ``reg_clk`` is asynchronous to ``clk``. It must be 100 MHz at most, which is the period it was timed at, and above
-61.5 MHz, which the 64-cycle quiet window after a compute reset needs at 800 ps (plan, Clocks, resets and modes). In
-shift mode both clocks come from the tester at 10 ns.
+61.5 MHz, which the 64-cycle quiet window needs at 800 ps when both resets are asserted together (plan, Clocks, resets
+and modes). In shift mode both clocks come from the tester at 10 ns.
 
 Port timing
 -----------
@@ -922,18 +922,23 @@ rising edges of ``clk``, and ``reg_rst_n`` for at least 4 rising edges of ``reg_
 At power-up the chip must:
 
 1. start both clocks, with ``scan_en`` and ``test_mode`` at 0,
-2. hold ``rst_n`` and ``reg_rst_n`` low for at least 4 edges of their clocks, and release them in either order,
+2. assert ``rst_n`` and ``reg_rst_n`` together, hold them low for at least 4 edges of their clocks, and release them in
+   either order,
 3. wait 64 ``clk`` cycles after ``rst_n`` rises before it expects an acknowledge on the register port (a request
    raised earlier is held, not lost),
 4. program ``CONTROL``, ``RING``, ``POINT`` and ``COEF`` and load all 512 table entries through ``TABLE_ADDR`` and
-   ``TABLE_DATA``, because the tables are undefined at power-up and every coefficient is 0 after reset,
+   ``TABLE_DATA``, because the tables and ``TABLE_ADDR`` are undefined at power-up and every coefficient is 0 after
+   reset,
 5. then start the symbol stream. ``symbol_tready`` is high from the fourth edge after ``rst_n`` rises.
 
-A compute reset alone (``rst_n``) drops the queued errors, returns every register but ``ID`` to its reset value and
-zeroes the sample stream, and the tables keep their contents. The chip must therefore program the registers again
-before traffic resumes, but need not reload the tables. An open register access is completed after the quiet window.
+A compute reset alone (``rst_n``) drops the queued errors, returns every register but ``ID`` and ``TABLE_ADDR`` to its
+reset value and zeroes the sample stream, and the tables and ``TABLE_ADDR`` keep their contents. The chip must
+therefore program the registers again before traffic resumes, but need not reload the tables. A register access that
+is open during the reset is performed exactly once, before the reset or after the quiet window, and a table load or
+readback then acts on the entry that it addressed.
 A register port reset alone (``reg_rst_n``) abandons an access that has not been acknowledged, and the compute domain
-goes on unaffected.
+goes on unaffected. An abandoned ``TABLE_DATA`` access may still be performed and advance ``TABLE_ADDR``, so the chip
+must write ``TABLE_ADDR`` again before a table load or readback continues after a register port reset.
 
 Scan
 ----

@@ -144,7 +144,7 @@ Field layouts
      - Constellation point label
    * - [7:6]
      - ``group``
-     - Constellation group (0: 16APSK, 1: 32APSK, 2: 64APSK)
+     - Constellation group (0: 16APSK, 1: 32APSK, 2: 64APSK). 3 names no group and is compared like the others.
    * - [8]
      - ``header``
      - Header symbol
@@ -225,6 +225,7 @@ The context of a data symbol in slot ``n`` is ``{label[5:0], ring(n+1)[1:0], out
 The context is formed when slot ``n+1`` exists, which takes one more slot of latency but no extra symbol: the next slot may be a zero point.
 
 A data symbol whose ``group`` differs from ``CONTROL.GROUP`` is mapped as usual and sets ``STATUS.GROUP_MISMATCH``.
+A data symbol accepted at edge ``n`` sets it at edge ``n+2``, compared with ``CONTROL.GROUP`` as it stands after edge ``n``.
 Header and pilot symbols carry no group and never set it. A symbol with both ``header`` and ``pilot`` set is a header symbol.
 
 The 16-bit point is reduced to 12 bits by rounding half up and saturating:
@@ -269,7 +270,9 @@ With ``CONTROL.ADAPT_ENABLE`` at 0, accepted errors are discarded. With it at 1,
    delta = (e + 2^(k-1)) >> k          (17-bit sum, arithmetic shift)
    entry = clamp(entry + delta, -32768, 32767)
 
-for I and Q separately, with ``k = 4 + CONTROL.STEP`` (4 to 11) as it stands when the error is applied.
+for I and Q separately, with ``k = 4 + CONTROL.STEP`` (4 to 11).
+``STEP`` is sampled at the edge at which the adaptation copy reads the entry, three edges before the write (edge ``A+4`` for an error accepted at edge ``A`` into an idle queue).
+``ADAPT_ENABLE`` is sampled at the edge that accepts the error.
 Errors are applied one per cycle in the order of acceptance, and each one to the entry left by every error, load and readback ahead of it.
 Both copies of the table (the one that the symbol stream reads and the one that the adaptation reads) are written together and always hold the same values.
 
@@ -300,10 +303,11 @@ Every access is a four-phase handshake on ``reg_clk``:
 1. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` valid, and holds all four until ``reg_ack`` is high.
 2. The block performs the access and raises ``reg_ack``. For a read, ``reg_rdata`` is valid from the edge at which ``reg_ack`` rises until ``reg_ack`` falls.
 3. The requester lowers ``reg_req``.
-4. The block lowers ``reg_ack``. ``reg_rdata`` then returns to 0. The requester may raise ``reg_req`` for the next access in the cycle after ``reg_ack`` is seen low.
+4. The block lowers ``reg_ack``. The requester may raise ``reg_req`` for the next access in the cycle after ``reg_ack`` is seen low.
 
-``reg_ack`` rises for an access only after that access has been performed, and ``reg_rdata`` is 0 while ``reg_ack`` is high after a write.
-An acknowledge that is already in the synchronizer when the compute domain enters reset can still raise ``reg_ack`` in the next two ``reg_clk`` cycles, for an access performed before the reset.
+``reg_ack`` rises for an access only after that access has been performed. ``reg_rdata`` is 0 whenever ``reg_ack`` is 0, and while ``reg_ack`` is high after a write.
+Every access is performed exactly once.
+An access that was performed before a compute reset acts, at the third edge of ``clk`` that samples ``rst_n`` low, is acknowledged as usual, so ``reg_ack`` can rise for it while the compute domain is in reset (see Compute reset).
 Apart from that, ``reg_ack`` does not rise while either domain is in reset.
 An access takes a few cycles of each clock to cross. A table load or readback also waits for the errors queued ahead of it (one ``clk`` cycle each).
 
@@ -311,7 +315,8 @@ Register map
 ~~~~~~~~~~~~
 
 Addresses are word addresses. Unlisted addresses read as 0 and ignore writes. Fields not listed read as 0 and ignore writes.
-All registers but ``ID`` return to their reset values when the compute domain is reset.
+All registers but ``ID`` and ``TABLE_ADDR`` return to their reset values when the compute domain is reset.
+``TABLE_ADDR`` has no reset value. No reset changes it, and it is undefined at power-up until written.
 
 .. list-table::
    :header-rows: 1
@@ -355,7 +360,7 @@ All registers but ``ID`` return to their reset values when the compute domain is
    * - 0x0100
      - ``TABLE_ADDR``
      - RW
-     - 0
+     - none
      - [8:0] context of the next table access
    * - 0x0101
      - ``TABLE_DATA``
@@ -371,7 +376,9 @@ A write to ``STATUS`` with bit 0 set clears ``GROUP_MISMATCH``. A mismatch in th
 ``SATURATED`` is set by every error that is written to the table and whose new entry was clamped in I, in Q or in
 both, at either end of the range (see Error return and adaptation). It is set at the edge before the error's write,
 so at edge ``A+6`` for an error accepted at edge ``A`` into an idle queue. Table loads and readbacks never set it, nor
-do errors discarded while ``CONTROL.ADAPT_ENABLE`` is 0 or dropped by a compute reset.
+do errors discarded while ``CONTROL.ADAPT_ENABLE`` is 0 or dropped by a compute reset. The one exception is an error
+whose write would fall at the edge at which a compute reset acts: it has set the flag at the edge before, so a read of
+``STATUS`` performed at that edge can see it.
 A write to ``STATUS`` with bit 1 set clears ``SATURATED``, and a clamp at the edge of the clearing write sets it again.
 Each bit is cleared only by a 1 in its own position, so a write of 1 to bit 0 leaves ``SATURATED`` as it is and a
 write of 1 to bit 1 leaves ``GROUP_MISMATCH`` as it is.
@@ -400,6 +407,7 @@ Configuration changes
 
 A write to ``CONTROL``, ``COEF``, ``RING`` or ``POINT`` takes effect at one edge of ``clk`` between ``reg_req`` first sampled high and ``reg_ack`` seen high.
 Samples whose slots span that edge mix the old and new settings. Traffic need not stop for a change.
+For slot ``n``, ``RING`` is sampled at edge ``n`` for the outer bit of slot ``n-1`` and at edge ``n+2`` for the ring of slot ``n+1``, ``POINT`` at edge ``n+5`` for the slot's point, and ``COEF`` at edge ``n+7`` for its samples ``y0[n]`` and ``y1[n]``.
 
 Resets
 ------
@@ -415,20 +423,21 @@ Counting the rising edges of ``clk`` that sample ``rst_n``:
 
 - ``symbol_tready`` and ``error_tready`` are low after the second edge that samples ``rst_n`` low, and rise after the third edge that samples it high again. The first transfer after reset can thus be made at the fourth edge.
 - ``sample_tvalid`` and ``sample_tdata`` are 0 after the third edge that samples ``rst_n`` low, until the first symbol after reset comes through.
-- Queued errors are dropped. An error, load or readback in progress is either written whole or dropped whole.
-- The registers return to their reset values, ``STATUS`` included. The tables keep their contents.
-- The register port's own domain is not reset. An access that is open during the reset is completed after it, as follows.
-  For 64 cycles of ``clk`` after the compute reset ends, the compute side ignores ``reg_req``.
-  By then an access whose acknowledge was seen before the reset has been closed, and an access still waiting for its acknowledge is then performed, once, after the reset.
-  A write is then performed on the reset registers. The read data of an acknowledged read never changes while ``reg_ack`` is high.
+- The registers return to their reset values at the third edge that samples ``rst_n`` low, ``STATUS`` included. ``TABLE_ADDR`` and the tables keep their contents.
+- Nothing is written at that edge. An error, load or readback whose write (or, for a readback, whose result) falls before it is completed whole, and the rest are dropped whole, together with the queued errors. Those written come before those dropped, in queue order.
+- The register port's own domain is not reset, and an access that is open during the reset is performed exactly once.
+  An access performed before the third edge that samples ``rst_n`` low is acknowledged as usual, during the reset or after it, and a register that it wrote then takes its reset value.
+  Any other open access is performed after the reset. The compute side ignores ``reg_req`` for 64 cycles of ``clk``, counted from the third edge that samples ``rst_n`` high, and then performs it.
+  A write is then performed on the reset registers, a read returns their values, and a load or readback acts on the entry at ``TABLE_ADDR``, which the reset has left unchanged.
+  The read data of an acknowledged read never changes while ``reg_ack`` is high.
 
-The 64-cycle wait covers three ``reg_clk`` cycles of synchronizer and handshake delay and three ``clk`` cycles of request synchronizer at any ``reg_clk`` above 61.5 MHz (55 MHz with the 909 ps clock of release 1.2).
+The 64-cycle wait lets a register port reset that is asserted together with the compute reset, as at power-up, clear a pending request before the compute side can take it. It is long enough at any ``reg_clk`` above 61.5 MHz.
 
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
 
 - ``reg_ack`` and ``reg_rdata`` are 0 after the third edge of ``reg_clk`` that samples ``reg_rst_n`` low, until an access after the reset is acknowledged.
-- An access that has not been acknowledged by the second edge that samples ``reg_rst_n`` low is abandoned and never acknowledged. If it is a write it may or may not take effect, but never partly.
+- An access that has not been acknowledged by the second edge that samples ``reg_rst_n`` low is abandoned and never acknowledged. An abandoned access may or may not be performed, but never partly. A ``TABLE_DATA`` access that is performed advances ``TABLE_ADDR``.
 - The compute domain goes on: the symbol stream, the error stream and the registers are unaffected.
 - A request raised after the reset, even in the first cycle after ``reg_rst_n`` rises, is held until the compute side has finished any abandoned access, and is then performed and acknowledged as usual.
 

@@ -431,18 +431,29 @@ The register port crosses into the compute domain by a four-phase request and ac
 Address, write data and read data are held while the handshake is open and cross as qualified data.
 Every path between the two clocks is bounded to one compute period (800 ps) with no hold check, because the held data
 are stable for at least two cycles of the capturing clock before the synchronized request or acknowledge selects them.
-The registers that hold them have no reset on either side, and only the handshake flops are reset.
+The registers that hold them have no reset on either side.
 A reset of one domain alone therefore cannot change held data during the capture in the other domain.
 The register side withdraws its request as soon as it sees the acknowledge, and it captures the read data into a register
-of its domain at the same time. A compute reset after that point can neither replay the access nor change ``reg_rdata``.
+of its domain at the same time.
 
-After a compute reset the compute side ignores the request for 64 ``clk`` cycles.
-An acknowledge raised just before the reset must have reached the register side and the withdrawn request must have come
-back within that time. That takes at most three ``reg_clk`` cycles (two synchronizer flops and the request register) and
-three ``clk`` cycles (two synchronizer flops and the clock phase), so
+A compute reset must neither repeat an access nor lose one. Nothing is performed at the edge at which the reset acts:
+a register write loses to the reset, the table write enable is ANDed with the synchronized reset, and the done flags
+of register and table accesses are reset there. An access is therefore done at the latest one edge earlier, and its
+acknowledge is raised at the latest at the reset edge. The compute side's request synchronizer and its acknowledge
+flop have no compute reset, so that acknowledge stays high through the reset until the register side withdraws the
+request, and the access cannot be accepted again. A low request clears the acknowledge, at power-up as well. An access
+that was not done before the reset edge is accepted after the reset and performed once. ``TABLE_ADDR`` has no reset,
+so a table access performed after the reset acts on the entry that it addressed. Its increment follows the table
+access's done flag, which takes the increment of an access done just before the reset at the reset edge.
+
+After a compute reset the compute side ignores the request for 64 ``clk`` cycles. The window is needed when both
+resets are asserted together, as at power-up. The request register is undefined until the register port reset clears
+it, and the compute side's request synchronizer follows it, so the window must outlast that clearing. The register
+port reset clears the request at most three ``reg_clk`` cycles after ``reg_rst_n`` falls (two synchronizer flops and
+the request register), and the low request reaches the acknowledge within three ``clk`` cycles (two synchronizer flops
+and the clock phase). The window ends at least 64 ``clk`` cycles after ``rst_n`` falls, so
 ``3 x T(reg_clk) + 3 x 0.8 ns < 64 x 0.8 ns``, which requires ``T(reg_clk) < 16.27 ns``.
-The window therefore covers any ``reg_clk`` above 61.5 MHz, and at 100 MHz the handshake takes 32.4 ns of its 51.2 ns.
-A request that is still waiting when the window ends is then performed once.
+The window therefore covers any ``reg_clk`` above 61.5 MHz, and at 100 MHz the clearing takes 32.4 ns of its 51.2 ns.
 
 .. list-table:: Reset and clock gating by register group
    :header-rows: 1
@@ -452,18 +463,26 @@ A request that is still waiting when the window ends is then performed once.
      - Domain
      - Reset
      - Clock gate
-   * - Handshake flops and their synchronizers
+   * - Handshake flops and their synchronizers, but for the two below
      - both
      - yes
+     - no
+   * - Compute side's request synchronizer and acknowledge
+     - ``clk``
+     - no (cleared by a low request)
      - no
    * - Held address, write data and read data
      - both
      - no
      - capture enable
-   * - Configuration registers
+   * - Configuration registers, but ``TABLE_ADDR``
      - ``clk``
      - yes
      - write strobe
+   * - ``TABLE_ADDR``
+     - ``clk``
+     - no
+     - write strobe or table access done
    * - Adaptation stage registers
      - ``clk``
      - valid bits only
@@ -1015,7 +1034,11 @@ Every run also checks the following:
      - ``rst_n`` alone under traffic, falling 12 ns after a register request is raised during a read of ``ID``, a read
        of ``CONTROL`` (which returns its reset value) and a write (performed once), 4 ns after the request of a table
        load with updates in flight, and with no access open, followed by a symbol, an error and a request in the first
-       cycle after the reset ends
+       cycle after the reset ends. Then a sweep in which ``rst_n`` is first sampled low at each ``clk`` edge from three
+       edges before ``reg_req`` is first sampled until after ``reg_ack`` rises: a load and a readback of entry 94 at
+       ``reg_clk`` 10 ns and 16.25 ns and a ``COEF`` write at 10 ns (256 trials). Each table trial reads back
+       ``TABLE_ADDR``, entry 94 and a marker in entry 0, and the run fails unless some reset fell before the request
+       was sampled and some after the acknowledge
    * - ``reset_register``
      - ``reg_rst_n`` alone under traffic during a read, a write (which takes effect whole or not at all), a table load
        and a table load that waits behind a full queue, and with no access open, each followed by a request in the

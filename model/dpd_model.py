@@ -137,21 +137,24 @@ class DpdModel:
     def __init__(self, span=12):
         self.span = span
         self.table = [None] * 512
+        self.table_addr = None
         self.pending = []
         self.reset()
 
-    # compute domain reset, in which written picks the updates in progress that are written whole
-    def reset(self, written=lambda operation: False):
+    # compute domain reset, acting at the edge self.edge, at which nothing is written
+    def reset(self):
         for operation in self.pending:
-            if written(operation):
+            if operation.kind == "readback" and operation.write_edge == self.edge:
+                # its result is taken at the edge before the write of its slot
                 self._apply(operation)
+            elif operation.kind != "error":
+                self.table_addr = (self.table_addr - 1) & 511
         self.control_group = 0
         self.adapt_enable = False
         self.step_size = 0
         self.coefficients = [0] * (self.span + 1)
         self.ring_map = [(0, 0)] * 64
         self.points = [(0, 0)] * 4
-        self.table_addr = 0
         self.group_mismatch = False
         self.saturated = False
         self.edge = 0
@@ -187,7 +190,7 @@ class DpdModel:
             self.table_addr = data & 511
         elif address == ADDRESS_TABLE_DATA:
             assert self.quiet(), "immediate table load with updates pending"
-            self.table[self.table_addr] = data
+            self.table[self._table_address()] = data
             self.table_addr = (self.table_addr + 1) & 511
 
     def read_register(self, address):
@@ -207,15 +210,20 @@ class DpdModel:
         if ADDRESS_POINT <= address < ADDRESS_POINT + 4:
             return pack_entry(*self.points[address - ADDRESS_POINT])
         if address == ADDRESS_TABLE_ADDR:
-            return self.table_addr
+            return self._table_address()
         if address == ADDRESS_TABLE_DATA:
             assert self.quiet(), "immediate readback with updates pending"
-            value = self.table[self.table_addr]
+            value = self.table[self._table_address()]
             if value is None:
                 raise UndefinedEntry(f"readback of context {self.table_addr}")
             self.table_addr = (self.table_addr + 1) & 511
             return value
         return 0
+
+    def _table_address(self):
+        if self.table_addr is None:
+            raise UndefinedEntry("TABLE_ADDR before its first write")
+        return self.table_addr
 
     # queue
     def queue_level(self, edge=None):
@@ -250,7 +258,7 @@ class DpdModel:
         operation.done = True
 
     def _table_access(self, write, value):
-        operation = Operation("load" if write else "readback", self.table_addr, value=value, accepted=self.edge)
+        operation = Operation("load" if write else "readback", self._table_address(), value=value, accepted=self.edge)
         self.table_addr = (self.table_addr + 1) & 511
         self._schedule(operation)
         return operation
@@ -502,10 +510,37 @@ def _check_saturation():
     assert model.read_register(ADDRESS_STATUS) == 0
 
 
+def _check_reset():
+    """A table access is done whole before a compute reset or dropped, and TABLE_ADDR keeps its value."""
+    try:
+        DpdModel(span=8).read_register(ADDRESS_TABLE_ADDR)
+        raise AssertionError("TABLE_ADDR is defined at power-up")
+    except UndefinedEntry:
+        pass
+    for distance in range(WRITE_LATENCY + 2):
+        for write in (True, False):
+            model = DpdModel(span=8)
+            model.write_register(ADDRESS_TABLE_ADDR, 94)
+            model.write_register(ADDRESS_TABLE_DATA, pack_entry(5, -5))
+            model.write_register(ADDRESS_TABLE_ADDR, 94)
+            operation = model.step(access=(write, pack_entry(7, -7)))
+            for _ in range(distance):
+                model.step()
+            model.reset()
+
+            # the reset acts at edge distance + 1, and a readback's result is taken the edge before its write
+            done = distance + 1 > operation.write_edge - int(not write)
+            assert operation.done == done, (distance, write)
+            assert model.read_register(ADDRESS_TABLE_ADDR) == (95 if done else 94)
+            assert model.table[94] == (pack_entry(7, -7) if write and done else pack_entry(5, -5))
+            assert write or not done or operation.result == pack_entry(5, -5)
+
+
 def _self_check():
     rng = random.Random(7)
     _check_arithmetic()
     _check_saturation()
+    _check_reset()
     for span in (8, 12, 16):
         _check_filter(rng, span)
     _check_write_timing()

@@ -364,7 +364,9 @@ module adaptation_engine (
     end
   end
 
-  assign write_enable = result_write;
+  // no table write is performed at the edge at which a compute reset acts, so an access or error is either written
+  // and done before that edge, or dropped whole
+  assign write_enable = result_write & rst_n;
   assign write_context = result_context;
   assign write_entry = result_entry;
   assign table_rdata = result_entry;

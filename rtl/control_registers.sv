@@ -191,7 +191,10 @@ module control_registers #(
   end
 
   // table address with increment after each table access
-  assign table_address_enable = ~rst_n | table_done | (write_strobe & (access_addr == TABLE_ADDR_ADDRESS));
+  // it has no reset, so that a table access open across a compute reset still acts on the entry that it addressed.
+  // the increment of an access done before the reset is taken at the edge at which the reset acts, and a write of
+  // TABLE_ADDR at that edge is not performed, as for every other register, and is performed after the reset instead.
+  assign table_address_enable = table_done | (rst_n & write_strobe & (access_addr == TABLE_ADDR_ADDRESS));
 
   clock_gate u_table_address_gate (
     .clk         (clk),
@@ -201,9 +204,7 @@ module control_registers #(
   );
 
   always_ff @(posedge table_address_clk) begin
-    if (!rst_n) begin
-      table_address <= 9'd0;
-    end else if (table_done) begin
+    if (table_done) begin
       table_address <= table_address + 9'd1;
     end else begin
       table_address <= access_wdata[8:0];

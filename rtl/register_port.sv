@@ -100,15 +100,17 @@ module register_port (
   assign reg_rdata = reg_ack ? read_data : 32'd0;
 
   // compute side handshake
+  // the request synchronizer and the acknowledge have no compute reset, so an access performed before a compute
+  // reset keeps its acknowledge through the reset until the register side has withdrawn the request
   sync_cell u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (request),
     .q     (request_sync)
   );
 
-  // the request is ignored for 64 cycles after a compute reset, so that an acknowledge
-  // already crossing closes its access before the access could be performed again
+  // the request is ignored for 64 cycles after a compute reset, so that a request register that the register port
+  // reset has not cleared yet, as at power-up with both resets asserted together, is never taken for an access
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       quiet_count <= 7'd0;
@@ -127,13 +129,17 @@ module register_port (
       access_request <= 1'b0;
       busy           <= 1'b0;
       abandoned      <= 1'b0;
-      acknowledge    <= 1'b0;
     end else begin
       access_request <= accept;
       busy           <= accept | (busy & ~access_done);
       abandoned      <= busy & ~access_done & (abandoned | ~request_sync);
-      acknowledge    <= complete | (acknowledge & request_sync);
     end
+  end
+
+  // an access is done at most one edge before the edge at which a compute reset acts, because that edge performs
+  // nothing, so complete at that edge still raises the acknowledge. a low request clears it, at power-up as well.
+  always_ff @(posedge clk) begin
+    acknowledge <= complete | (acknowledge & request_sync);
   end
 
   // read result hold register

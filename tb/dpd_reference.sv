@@ -136,6 +136,7 @@ package dpd_reference;
     bit [2:0] ring_map [64];
     logic [31:0] points [4];
     bit [8:0] table_address;
+    bit table_address_known;
 
     int mismatch_last;
     int mismatch_first_since_clear;
@@ -169,6 +170,7 @@ package dpd_reference;
     bit read_ready;
     int access_edge;
     bit access_is_table;
+    bit kept_through_reset;
     int current_edge;
     string reason;
 
@@ -184,7 +186,10 @@ package dpd_reference;
       abandoned_waiting = 0;
       access_state = ACCESS_NONE;
       access_serial = 0;
+      kept_through_reset = 0;
       saturated_read_serial = 0;
+      table_address = 0;
+      table_address_known = 0;
       reset_registers(0);
       clear_pipeline();
       reason = "";
@@ -196,7 +201,7 @@ package dpd_reference;
       return twin;
     endfunction
 
-    // registers and pipeline at a compute reset
+    // registers and pipeline at a compute reset, which leaves TABLE_ADDR alone
     function void reset_registers(int edge_index);
       group = 0;
       adapt_enable = 0;
@@ -204,7 +209,6 @@ package dpd_reference;
       foreach (coefficient[index]) coefficient[index] = 0;
       foreach (ring_map[index]) ring_map[index] = 0;
       foreach (points[index]) points[index] = '0;
-      table_address = 0;
       mismatch_last = NEVER;
       mismatch_first_since_clear = NEVER;
       clear_edge = edge_index;
@@ -253,22 +257,20 @@ package dpd_reference;
       operations.push_back(operation);
     endfunction
 
+    // a table access made while TABLE_ADDR is undefined has the index -1
     function void apply(operation_t operation);
       int index;
       index = operation.table_index;
       case (operation.kind)
         KIND_ERROR: begin
+          note_clamp(operation);
           if (loaded[index]) begin
-            logic [31:0] updated;
-            if (clamps(entries[index], operation.error_i, operation.error_q, 4 + step_size)) clamp_now = 1;
-            updated = update_entry(entries[index], operation.error_i, operation.error_q, 4 + step_size);
-            set_entry(index, updated, 1);
-          end else begin
-            clamp_unknown_now = 1;
+            set_entry(index, update_entry(entries[index], operation.error_i, operation.error_q, 4 + step_size), 1);
           end
         end
         KIND_LOAD: begin
-          set_entry(index, operation.value, 1);
+          if (index < 0) foreach (entries[other]) set_entry(other, '0, 0);
+          else set_entry(index, operation.value, 1);
           if (operation.serial == access_serial) begin
             read_ready = 1;
             access_edge = operation.write_edge;
@@ -276,13 +278,20 @@ package dpd_reference;
         end
         default: begin
           if (operation.serial == access_serial) begin
-            read_value = entries[index];
-            read_unknown = loaded[index] ? '0 : '1;
+            read_value = index < 0 ? '0 : entries[index];
+            read_unknown = index >= 0 && loaded[index] ? '0 : '1;
             read_ready = 1;
             access_edge = operation.write_edge;
           end
         end
       endcase
+    endfunction
+
+    function void note_clamp(operation_t operation);
+      int index;
+      index = operation.table_index;
+      if (!loaded[index]) clamp_unknown_now = 1;
+      else if (clamps(entries[index], operation.error_i, operation.error_q, 4 + step_size)) clamp_now = 1;
     endfunction
 
     function bit clamps(logic [31:0] entry, int error_i, int error_q, int k);
@@ -338,7 +347,7 @@ package dpd_reference;
       end
       if (access.address == ADDRESS_TABLE_DATA) begin
         operation.kind = access.write ? KIND_LOAD : KIND_READBACK;
-        operation.table_index = int'(table_address);
+        operation.table_index = table_address_known ? int'(table_address) : -1;
         operation.error_i = 0;
         operation.error_q = 0;
         operation.value = access.data;
@@ -368,6 +377,7 @@ package dpd_reference;
           points[access.address - ADDRESS_POINT] = access.data;
         end else if (access.address == ADDRESS_TABLE_ADDR) begin
           table_address = access.data[8:0];
+          table_address_known = 1;
         end
         return;
       end
@@ -391,19 +401,39 @@ package dpd_reference;
         read_value = points[access.address - ADDRESS_POINT];
       end else if (access.address == ADDRESS_TABLE_ADDR) begin
         read_value = {23'd0, table_address};
+        if (!table_address_known) read_unknown = 32'h1FF;
       end
     endfunction
 
-    // compute reset at the third edge that samples rst_n low
-    // updates are applied in order, so the ones written whole are always the first few of those in progress
-    function void compute_reset(int edge_index, int written);
+    // compute reset at the third edge that samples rst_n low, at which nothing is written
+    function void compute_reset(int edge_index);
       current_edge = edge_index;
-      for (int index = 0; index < written; index++) apply(operations[index]);
+
+      // results taken at the edge before
+      // a readback takes its result one edge before the write of its slot, and a STATUS read performed at the edge
+      // before sees the clamp of the error whose write is dropped here
+      foreach (operations[index]) begin
+        if (operations[index].write_edge != edge_index) continue;
+        if (operations[index].kind == KIND_READBACK) apply(operations[index]);
+        if (operations[index].kind == KIND_ERROR) note_clamp(operations[index]);
+      end
+      saturated_status();
+
+      // the rest is dropped whole, and a dropped table access does not advance TABLE_ADDR
+      foreach (operations[index]) begin
+        if (operations[index].kind == KIND_LOAD ||
+            (operations[index].kind == KIND_READBACK && operations[index].write_edge != edge_index))
+          table_address = table_address - 1;
+      end
       operations.delete();
       last_write = NEVER;
       reset_registers(edge_index);
       clear_pipeline();
-      if (access_state != ACCESS_NONE) begin
+
+      // an access done before the reset keeps its acknowledge, and any other is performed after it
+      if (access_state == ACCESS_ARRIVED && read_ready) begin
+        kept_through_reset = 1;
+      end else if (access_state != ACCESS_NONE) begin
         access_state = ACCESS_WAITING;
         read_ready = 0;
         access_edge = NEVER;
@@ -416,13 +446,6 @@ package dpd_reference;
         zero.data = '0;
         expected.push_back(zero);
       end
-    endfunction
-
-    function int in_progress_count(int edge_index);
-      int count;
-      count = 0;
-      foreach (operations[index]) if (operations[index].write_edge <= edge_index + 4) count++;
-      return count;
     endfunction
 
     // observations of the cycle before this edge
@@ -456,6 +479,7 @@ package dpd_reference;
     function void close_access();
       access_state = ACCESS_NONE;
       access_is_table = 0;
+      kept_through_reset = 0;
       access_edge = NEVER;
       read_value = '0;
       read_unknown = '0;
@@ -608,8 +632,8 @@ package dpd_reference;
     function int unsigned signature();
       int unsigned hash;
       hash = entries_hash;
-      hash = mix(hash, {group, adapt_enable, step_size, table_address, 2'(access_state), abandoned_waiting, read_ready,
-                        sample_valid, access_is_table});
+      hash = mix(hash, {group, adapt_enable, step_size, table_address, table_address_known, 2'(access_state),
+                        abandoned_waiting, read_ready, sample_valid, access_is_table, kept_through_reset});
       hash = mix(hash, mismatch_last);
       hash = mix(hash, mismatch_first_since_clear);
       hash = mix(hash, clear_edge);
@@ -662,6 +686,7 @@ package dpd_reference;
       if (read_value != other.read_value || read_unknown != other.read_unknown || access_edge != other.access_edge) return 0;
       if (group != other.group || adapt_enable != other.adapt_enable || step_size != other.step_size) return 0;
       if (table_address != other.table_address || access_state != other.access_state) return 0;
+      if (table_address_known != other.table_address_known || kept_through_reset != other.kept_through_reset) return 0;
       if (abandoned_waiting != other.abandoned_waiting || read_ready != other.read_ready) return 0;
       if (sample_valid != other.sample_valid || access_is_table != other.access_is_table) return 0;
       foreach (coefficient[index]) if (coefficient[index] != other.coefficient[index]) return 0;

@@ -12,6 +12,7 @@ module dpd_tb;
   localparam int OP_TRAFFIC = 6;
   localparam int OP_SETUP = 7;
   localparam int OP_REQUIRE = 8;
+  localparam int OP_REGISTER_CLOCK = 9;
   localparam int OP_END = 15;
 
   localparam int RULE_LOW = 0;
@@ -71,6 +72,7 @@ module dpd_tb;
   string test_name;
   real clk_period_ns;
   real reg_period_ns;
+  real reg_cycle_ns;
   int span;
   int register_gap;
   longint watchdog_ns;
@@ -134,12 +136,17 @@ module dpd_tb;
     end
   end
 
+  // a new reg_clk period takes effect from the next rising edge, so every cycle is whole
   initial begin
     wait (started);
     #0.31;
+    reg_cycle_ns = reg_period_ns;
+    #(reg_cycle_ns / 2.0);
     forever begin
-      #(reg_period_ns / 2.0) reg_clk = 1;
-      #(reg_period_ns / 2.0) reg_clk = 0;
+      reg_clk = 1;
+      reg_cycle_ns = reg_period_ns;
+      #(reg_cycle_ns / 2.0) reg_clk = 0;
+      #(reg_cycle_ns / 2.0);
     end
   end
 
@@ -181,6 +188,7 @@ module dpd_tb;
   typedef struct {
     int serial;
     realtime ack_rise_time;
+    bit ack_rise_in_reset;
     realtime seen_time;
     bit write;
     logic [15:0] address;
@@ -207,17 +215,26 @@ module dpd_tb;
   bit episode_register_domain;
   longint episode_start_ps;
   longint episode_end_ps;
+  bit episode_on_edges;
+  int episode_first_low_edge;
+  int episode_low_edges;
   bit episode_has_first;
   bit episode_has_after;
   request_t episode_first;
   request_t episode_after;
   realtime episode_release_time;
   bit episode_released;
+  realtime episode_sampled_time;
+  realtime episode_ack_time;
+  int resets_before_request;
+  int resets_after_ack;
 
   realtime last_clk_edge;
   realtime last_reg_edge;
   realtime last_ack_rise;
+  bit last_ack_rise_in_reset;
   bit compute_in_reset;
+  realtime reset_acting_time;
   bit requests_ignored;
 
   // compute reset sequencing from the rst_n samples
@@ -296,14 +313,23 @@ module dpd_tb;
     episode_register_domain = 0;
     episode_start_ps = 0;
     episode_end_ps = 0;
+    episode_on_edges = 0;
+    episode_first_low_edge = 0;
+    episode_low_edges = 0;
     episode_has_first = 0;
     episode_has_after = 0;
     episode_release_time = 0;
     episode_released = 0;
+    episode_sampled_time = 0;
+    episode_ack_time = 0;
+    resets_before_request = 0;
+    resets_after_ack = 0;
     last_clk_edge = 0;
     last_reg_edge = 0;
     last_ack_rise = 0;
+    last_ack_rise_in_reset = 0;
     compute_in_reset = 1;
+    reset_acting_time = 0;
     requests_ignored = 1;
     low_count = 0;
     high_count = 0;
@@ -496,8 +522,11 @@ module dpd_tb;
         end
         OP_EPISODE: begin
           episode_register_domain = line[120];
+          episode_on_edges = line[119];
           episode_start_ps = longint'(line[63:32]);
           episode_end_ps = longint'(line[31:0]);
+          episode_first_low_edge = int'(signed'(line[63:32]));
+          episode_low_edges = int'(line[31:0]);
           episode_has_first = 0;
           episode_has_after = 0;
           episode_requested = 1;
@@ -514,9 +543,15 @@ module dpd_tb;
           if (line[3] && (saturated_zero_reads == 0 || saturated_one_reads == 0))
             fail($sformatf("SATURATED read %0d times as 0 and %0d times as 1 since the last requirement",
                            saturated_zero_reads, saturated_one_reads));
+          if (line[4] && (resets_before_request == 0 || resets_after_ack == 0))
+            fail($sformatf("compute resets acted %0d times before reg_req was sampled and %0d times after reg_ack rose",
+                           resets_before_request, resets_after_ack));
           saturated_zero_reads = 0;
           saturated_one_reads = 0;
+          resets_before_request = 0;
+          resets_after_ack = 0;
         end
+        OP_REGISTER_CLOCK: reg_period_ns = real'(line[31:0]) / 1000.0;
         default: begin
           player_state = PLAYER_DRAIN;
           traffic_symbol_mode = 0;
@@ -617,6 +652,7 @@ module dpd_tb;
     if (low_count == 3) begin
       compute_in_reset = 1;
       requests_ignored = 1;
+      reset_acting_time = $realtime;
     end
     if (high_count == 2) compute_in_reset = 0;
     if (high_count == 64) requests_ignored = 0;
@@ -738,6 +774,7 @@ module dpd_tb;
         outcomes[index].access_serial = note.serial;
         outcomes[index].access_state = ACCESS_WAITING;
         outcomes[index].read_ready = 0;
+        outcomes[index].kept_through_reset = 0;
       end
     end
     while (abandon_notes.size() > 0 && abandon_notes[0].time_stamp <= now) begin
@@ -764,6 +801,11 @@ module dpd_tb;
       if (candidate.access_state != ACCESS_ARRIVED) begin
         note_reason($sformatf("access %0d (address %04h) was acknowledged before it was performed", note.serial,
                               note.address));
+        continue;
+      end
+      if (note.ack_rise_in_reset && !candidate.kept_through_reset) begin
+        note_reason($sformatf("access %0d (address %04h) was acknowledged in a compute reset, not performed before it",
+                              note.serial, note.address));
         continue;
       end
       if (!candidate.read_ready) begin
@@ -825,6 +867,7 @@ module dpd_tb;
     blocked = (flags & 16) != 0;
 
     apply_notes(now);
+    if (failed) return;
 
     // observations of the cycle before this edge
     last_reasons.delete();
@@ -840,21 +883,8 @@ module dpd_tb;
       fail("the outputs differ from the reference model");
     end
 
-    // compute reset, with each update in progress written whole or dropped whole
-    if (flags & 8) begin
-      kept.delete();
-      foreach (outcomes[index]) begin
-        int count;
-        count = outcomes[index].in_progress_count(seen.edge_index);
-        for (int written = 0; written <= count; written++) begin
-          outcome branch;
-          branch = outcomes[index].copy();
-          branch.compute_reset(seen.edge_index, written);
-          kept.push_back(branch);
-        end
-      end
-      outcomes = kept;
-    end
+    // compute reset
+    if (flags & 8) foreach (outcomes[index]) outcomes[index].compute_reset(seen.edge_index);
 
     // arrival of the open access at this edge, on either side of an error accepted here
     access = open_active ? access_by_serial[open_serial] : abandoned_access;
@@ -936,7 +966,10 @@ module dpd_tb;
   end
 
   always @(posedge reg_clk) last_reg_edge = $realtime;
-  always @(posedge reg_ack) last_ack_rise = $realtime;
+  always @(posedge reg_ack) begin
+    last_ack_rise = $realtime;
+    last_ack_rise_in_reset = compute_in_reset;
+  end
 
   // the port's inputs carry other data wherever the handshake leaves them free
   int unsigned register_lfsr;
@@ -965,6 +998,7 @@ module dpd_tb;
     reg_wdata = request.access.write ? request.access.data : next_register_random();
     @(posedge reg_clk);
     open_notes.push_back('{serial: request.serial, request_time: $realtime});
+    if (episode_active && episode_has_first && request.serial == episode_first.serial) episode_sampled_time = $realtime;
     cycles = 0;
     while (abandon_flag || reg_ack !== 1'b1) begin
       if (abandon_flag) begin
@@ -979,6 +1013,8 @@ module dpd_tb;
     end
     note.serial = request.serial;
     note.ack_rise_time = last_ack_rise;
+    note.ack_rise_in_reset = last_ack_rise_in_reset;
+    if (episode_active && episode_has_first && request.serial == episode_first.serial) episode_ack_time = last_ack_rise;
     note.seen_time = $realtime;
     note.write = request.access.write;
     note.address = request.access.address;
@@ -1011,17 +1047,29 @@ module dpd_tb;
     repeat (register_gap) @(posedge reg_clk);
   endtask
 
+  // a conversion to an integer rounds, so none of these adds a half
+  function automatic longint clock_period_ps();
+    return longint'(clk_period_ns * 1000.0);
+  endfunction
+
+  // rising edges of clk fall at this time plus a whole number of periods
+  function automatic longint clock_phase_ps();
+    return clock_period_ps() - longint'($floor(clk_period_ns * 500.0 + 0.5));
+  endfunction
+
   // a reset edge that fell on a rising clock edge would race the synchronizer, so it moves by a picosecond
   function automatic longint clear_of_edges(longint time_ps);
     longint period_ps;
     longint low_ps;
     longint register_ps;
-    period_ps = longint'(clk_period_ns * 1000.0 + 0.5);
-    low_ps = period_ps - longint'($floor(clk_period_ns * 500.0 + 0.5));
-    register_ps = longint'(reg_period_ns * 1000.0 + 0.5);
+    longint next_register_ps;
+    period_ps = clock_period_ps();
+    low_ps = clock_phase_ps();
+    register_ps = longint'(reg_period_ns * 1000.0);
+    next_register_ps = longint'((last_reg_edge + reg_cycle_ns) * 1000.0);
     for (int attempt = 0; attempt < 4; attempt++) begin
       if ((time_ps - low_ps) % period_ps == 0) time_ps++;
-      if ((time_ps - 310 - register_ps / 2) % register_ps == 0) time_ps++;
+      if (time_ps >= next_register_ps && (time_ps - next_register_ps) % register_ps == 0) time_ps++;
     end
     return time_ps;
   endfunction
@@ -1030,9 +1078,28 @@ module dpd_tb;
     longint zero_ps;
     longint fall_ps;
     longint rise_ps;
-    zero_ps = longint'($realtime * 1000.0 + 0.5);
-    fall_ps = clear_of_edges(zero_ps + episode_start_ps);
-    rise_ps = clear_of_edges(zero_ps + episode_end_ps);
+    realtime start_time;
+
+    // $realtime is read into a variable first, because Verilator takes whole nanoseconds from it in a conversion
+    start_time = $realtime;
+    zero_ps = longint'(start_time * 1000.0);
+    if (episode_on_edges) begin
+      longint period_ps;
+      longint sampled_ps;
+      longint first_edge;
+
+      // rst_n changes half a period before the first edge that samples it low and after the last one
+      // the edges count from the first clk edge after the reg_clk edge that first samples reg_req
+      period_ps = clock_period_ps();
+      sampled_ps = zero_ps + longint'(reg_cycle_ns * 1000.0);
+      first_edge = (sampled_ps - clock_phase_ps()) / period_ps + 1 + episode_first_low_edge;
+      fall_ps = clock_phase_ps() + first_edge * period_ps - period_ps / 2;
+      rise_ps = fall_ps + episode_low_edges * period_ps;
+      if (fall_ps <= zero_ps) fail("the compute reset of an episode would fall before the episode starts");
+    end else begin
+      fall_ps = clear_of_edges(zero_ps + episode_start_ps);
+      rise_ps = clear_of_edges(zero_ps + episode_end_ps);
+    end
     #(real'(fall_ps - zero_ps) / 1000.0);
     if (episode_register_domain) begin
       reg_rst_n = 0;
@@ -1054,7 +1121,13 @@ module dpd_tb;
 
   task automatic master_step(output bit acted);
     acted = 0;
-    if (episode_active && episode_released && !master_busy && (!episode_has_after || after_done)) episode_active = 0;
+    if (episode_active && episode_released && !master_busy && (!episode_has_after || after_done)) begin
+      episode_active = 0;
+      if (episode_on_edges && episode_has_first) begin
+        if (reset_acting_time < episode_sampled_time) resets_before_request++;
+        if (reset_acting_time > episode_ack_time) resets_after_ack++;
+      end
+    end
     if (!reg_rst_n) return;
     if (episode_requested && !master_busy) begin
       episode_requested = 0;
@@ -1117,10 +1190,7 @@ module dpd_tb;
         if (reg_ack === 1'b1 && !previous_ack && master_open && reg_rst_n) register_quiet = 0;
         else fail($sformatf("reg_ack %b reg_rdata %08h after the register port reset", reg_ack, reg_rdata));
       end
-      if (!previous_ack && reg_ack === 1'b1) begin
-        if (!master_open) fail("reg_ack rose with no access waiting for it");
-        if (compute_in_reset) fail("reg_ack rose while the compute domain is in reset");
-      end
+      if (!previous_ack && reg_ack === 1'b1 && !master_open) fail("reg_ack rose with no access waiting for it");
       if (previous_ack && reg_ack === 1'b1 && ack_for_read && reg_rdata !== previous_rdata)
         fail($sformatf("reg_rdata changed from %08h to %08h while reg_ack is high", previous_rdata, reg_rdata));
       if (!previous_ack && reg_ack === 1'b0 && reg_rdata !== '0 && !register_quiet)
