@@ -21,6 +21,55 @@ slew 294.4 ps at SS, limit 320 ps). The figures of ``power_dev`` were then recor
 wrote the 17 figures of 2.1 instead of comparing them, was not applicable. The release run ``release_2_1``, from a clean clone of commit ``406a1dc``, passed with the
 release bars, and 102 of its 103 figures equal those of ``power_dev``; its routed database is the same file.
 
+The repaired design
+-------------------
+
+The RTL of this checkout repairs the register port's behaviour at a compute reset (Resets). In 2.1 a compute reset
+that acted while a register access was open could perform the access twice, and a table load or readback open across
+the reset acted on entry 0. With the repair every access is performed exactly once and a table access acts on the
+entry that it addressed. ``TABLE_ADDR`` has no reset value: no reset changes it, and it is undefined at power-up until
+written. Until a release of the repaired design is made, a chip that uses 2.1 must not assert ``rst_n`` alone while a
+register access is open.
+
+Both variants were laid out again from commit ``a26c27d`` and gave ``SIGNOFF PASS`` (runs ``repair_base`` and
+``repair_compact``). The ports, pins and their order, outlines, keep-outs, supply straps and register map are
+unchanged, and ``ID`` still reads revision 2. The views are new, and the figures that a chip reads from them moved as
+follows. The rest of these notes gives the figures of 2.1 (``power_dev``) and of the derivative's build before the
+repair (``compact_dev``).
+
+.. list-table:: Figures of the repaired builds from their sign-off reports and views
+   :header-rows: 1
+
+   * - Figure
+     - Base, ``repair_base``
+     - 2.1, ``power_dev``
+     - Derivative, ``repair_compact``
+     - Derivative, ``compact_dev``
+   * - Mean arrival of ``clk``, views with the pin driven, SS and FF
+     - 225.95, 140.16 ps
+     - 228.59, 141.53 ps
+     - 230.84, 143.22 ps
+     - 229.83, 142.95 ps
+   * - Setup at SS, hold at FF (worst of both modes)
+     - +34.1, +10.7 ps
+     - +30.9, +12.7 ps
+     - +9.5, +10.7 ps
+     - +24.6, +14.1 ps
+   * - Power at TT with the workload
+     - 70.04 mW
+     - 69.99 mW
+     - 70.04 mW
+     - 70.07 mW
+   * - Static drop at SS with the workload, ``VDD`` and ``VSS``
+     - 2.20%, 2.00%
+     - 2.20%, 2.00%
+     - 2.30%, 2.13%
+     - 2.30%, 2.13%
+
+The drop with the workload is that of the builds before the repair on both rails, so the chip's share of the 3%
+limit stays as given in Release 3.0, the compact derivative (0.80% on ``VDD`` for the base and 0.70% for the
+derivative).
+
 Changes from release 2.0
 ------------------------
 

@@ -997,8 +997,9 @@ Every run also checks the following:
 - ``sample_tvalid`` rises 13 cycles after the edge that accepts the first symbol after reset, and at no other time.
 - The compute outputs change only at rising edges of ``clk``, and ``reg_ack`` and ``reg_rdata`` only at rising edges of
   ``reg_clk``.
-- ``reg_ack`` never rises while the compute domain is in reset or with no access open. ``reg_rdata`` holds while
-  ``reg_ack`` is high, is zero while it is low, and both are zero after a register port reset.
+- ``reg_ack`` never rises with no access open, and rises while the compute domain is in reset only for an access
+  performed before the reset acts. ``reg_rdata`` holds while ``reg_ack`` is high, is zero while it is low, and both
+  are zero after a register port reset.
 - ``ID`` reads the span of the build.
 
 .. list-table:: Testbench runs

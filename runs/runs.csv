@@ -52,3 +52,6 @@ compact_dev,release_3_0.rst,development build of the compact derivative (commit 
 compact_hold,release_3_0.rst,trial of the compact derivative with a hold margin of 15 ps; 69.96 mW; SIGNOFF FAIL on clocks (slew 68.3 ps at TT over 60) and record; setup +15.1 ps; hold +8.6 ps; not taken,15.1,0,8.6,0,0,5721,35595
 eco_trial_3_0,eco_trial_3_0.rst,trial ECO of tests/eco/trial on the routed compact derivative compact_dev (24 passed; frozen; equiv; timing; routing; DRC and LVS pass; 15 spare gates and 1 spare flop; M1 to M7 and V1 to V6 changed; V7 to M9 unchanged; bench checks fail on the changed STATUS; scan capture cannot map the used spare flop),27.6,0,13.9,0,0,5901,37737
 compact_macro,release_3_0.rst,trial of the compact derivative with each macro clock buffer one stage up the tree; SIGNOFF PASS (31 passed; record within 2% of compact_dev); 70.00 mW; own checks not run,24.8,0,15.1,0,0,5896,37691
+function_repair,reset_repair.rst,RTL checks of the compute reset repair (commit a26c27d): design and bench and coverage (100% lines; 99.3% branches) and mutants (100% and 95%; survivor 108) and faults pass; reset_compute with its 256-trial sweep fails on the RTL of 330e22e,,,,,,,
+repair_base,reset_repair.rst,base laid out again from a26c27d on 8 threads; SIGNOFF PASS (31 passed; record within tolerance of power_dev; then --record); 70.04 mW; own checks pass; update path +132.7 ps; drop 2.20%,34.1,0,10.7,0,0,5906,37731
+repair_compact,reset_repair.rst,compact derivative laid out again from a26c27d on 7 threads; SIGNOFF PASS (31 passed; record within tolerance of compact_dev; then --record); 70.04 mW; own checks pass; setup +9.5 ps misses the derivative's +15 ps margin,9.5,0,10.7,0,0,5916,37839
