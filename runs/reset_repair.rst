@@ -62,9 +62,12 @@ On the repaired RTL all nine runs pass, and sign-off's ``design``, ``bench``, ``
 pass (run ``function_repair``); ``make four-state`` passes.
 
 An independent review of the repair read the RTL against every case of the fault and simulated directed sweeps of
-its own outside the repository (not kept). It found no functional defect and three minor points: the AND of the
-table write enable with the synchronized reset costs about 280 ps of slack at the macros' write-enable pins at
-placement and still meets; the ``rst_n`` term in the enable of ``TABLE_ADDR`` has no effect at the ports, because a
+its own outside the repository (not kept). It looked for other state that a compute reset clears while an access
+is open, in the register port, the control registers, the adaptation engine, the tables and the top, and found none:
+the flops without a reset (``access_mark``, the stage data, ``table_write``, ``table_wdata`` and ``result``) are
+either captured again or ignored while their valid bits are reset. It found no functional defect and three minor
+points: the AND of the table write enable with the synchronized reset costs about 280 ps of slack at the macros'
+write-enable pins at placement and still meets; the ``rst_n`` term in the enable of ``TABLE_ADDR`` has no effect at the ports, because a
 ``TABLE_ADDR`` write repeated after the reset writes the same value; and the plan's verification list still said that
 ``reg_ack`` never rises during a compute reset, which is now corrected. The wording of one comment in the register
 port ("done at most one edge before") was left as it is, since any change to ``rtl/`` would start both layouts again.
