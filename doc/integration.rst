@@ -32,9 +32,9 @@ written. Until a release of the repaired design is made, a chip that uses 2.1 mu
 register access is open.
 
 Both variants were laid out again from commit ``a26c27d`` and gave ``SIGNOFF PASS`` (runs ``repair_base`` and
-``repair_compact``). The ports, pins and their order, outlines, keep-outs, supply straps and register map are
-unchanged, and ``ID`` still reads revision 2. The views are new, and the figures that a chip reads from them moved as
-follows. The rest of these notes gives the figures of 2.1 (``power_dev``) and of the derivative's build before the
+``repair_compact``). The ports, pins and their order, outlines, keep-outs, supply straps and register addresses and
+fields are unchanged, and ``ID`` still reads revision 2. The views are new, and the figures that a chip reads from
+them moved as follows. The rest of these notes gives the figures of 2.1 (``power_dev``) and of the derivative's build before the
 repair (``compact_dev``).
 
 .. list-table:: Figures of the repaired builds from their sign-off reports and views

@@ -136,8 +136,8 @@ module register_port (
     end
   end
 
-  // an access is done at most one edge before the edge at which a compute reset acts, because that edge performs
-  // nothing, so complete at that edge still raises the acknowledge. a low request clears it, at power-up as well.
+  // an access is done at the latest one edge before the edge at which a compute reset acts, since that edge
+  // performs nothing, so complete there still raises the acknowledge. a low request clears it, at power-up as well.
   always_ff @(posedge clk) begin
     acknowledge <= complete | (acknowledge & request_sync);
   end

@@ -139,16 +139,15 @@ Releases are named by commit, and `doc/releases.csv` lists them:
 | 1.0 | `310bb31` | `make final` in a checkout of that commit: the whole flow |
 
 The RTL, model, bench and documents of this checkout describe the repaired design, whose register map keeps `ID`'s
-revision 2. The bench and its vectors are no longer locked. `make interface-start` rebuilds 1.0 from its commit to
-write the start file of the frozen check of the interface (`signoff/interface_1_0.def`), and `make reference-lef`
-writes the abstract of 1.2 (`signoff/abstract_1_2.lef`), which the view check holds the LEF to.
+revision 2. `make interface-start` rebuilds 1.0 from its commit to write the start file of the frozen check of the
+interface (`signoff/interface_1_0.def`), and `make reference-lef` writes the abstract of 1.2
+(`signoff/abstract_1_2.lef`), which the view check holds the LEF to.
 
 Still open, and not part of any target: the control mutant that removes the reset of the interpolator's delay line
 survives (see Verification), and figures that rest on the register-file macros are estimates. The scan capture
 simulation (`make scan-capture`) loads, captures with `scan_en` at 0 and unloads through the scan path gates on the
 routed netlists of both variants, and passes on both; the capture edge itself is not timed. The review of the repair
-left two minor points as they are: the `rst_n` term in the enable of `TABLE_ADDR` has no effect that a port can show,
-and one comment of the register port reads "done at most one edge before" where "at the latest" is meant.
+left one minor point as it is: the `rst_n` term in the enable of `TABLE_ADDR` has no effect that a port can show.
 
 Verification: nine bench runs pass on the RTL at 800 ps and on both netlists of each build (`bench`, `gatesim`),
 with 100% of lines and 99.3% of branches covered and 100% and 95% of the drawn mutants caught (runs `repair_base`
