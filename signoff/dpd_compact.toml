@@ -26,6 +26,11 @@ max = 0.8
 figure = "sample_rate_gsps"
 min = 2.5
 
+# the derivative's own setup margin at SS (Release 3.0: the compact derivative, Timing)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015
+
 # the power of release 2.1
 [[goal]]
 figure = "power_mw"

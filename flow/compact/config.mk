@@ -4,3 +4,4 @@ include $(compact_scripts)/../config.mk
 include $(compact_scripts)/floorplan.mk
 include $(compact_scripts)/place.mk
 include $(compact_scripts)/cts.mk
+include $(compact_scripts)/route.mk

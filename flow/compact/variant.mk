@@ -20,6 +20,7 @@ outline_INPUTS += flow/compact/outline.mk
 floorplan_INPUTS += flow/compact/config.mk flow/compact/floorplan.mk signoff/interface_compact.def
 place_INPUTS += flow/compact/place.mk signoff/interface_compact.def
 cts_INPUTS += flow/compact/cts.mk flow/compact/clock_tree_repair.tcl
+route_INPUTS += flow/compact/route.mk flow/compact/global_route_crossing.tcl
 
 # pins on 1.0's edges in 1.0's order, from which the derivative's development build took its pins
 .PHONY: pins-start
