@@ -31,11 +31,11 @@ entry that it addressed. ``TABLE_ADDR`` has no reset value: no reset changes it,
 written. Until a release of the repaired design is made, a chip that uses 2.1 must not assert ``rst_n`` alone while a
 register access is open.
 
-Both variants were laid out again from commit ``a26c27d`` and gave ``SIGNOFF PASS`` (runs ``repair_base`` and
-``repair_compact``). The ports, pins and their order, outlines, keep-outs, supply straps and register addresses and
-fields are unchanged, and ``ID`` still reads revision 2. The views are new, and the figures that a chip reads from
-them moved as follows. The rest of these notes gives the figures of 2.1 (``power_dev``) and of the derivative's build before the
-repair (``compact_dev``).
+The base was laid out again from commit ``a26c27d`` and the derivative from commit ``22ec71d``, whose RTL synthesizes
+to the same netlist, and both gave ``SIGNOFF PASS`` (runs ``repair_base`` and ``crossing_compact``). The ports, pins
+and their order, outlines, keep-outs, supply straps and register addresses and fields are unchanged, and ``ID`` still
+reads revision 2. The views are new, and the figures that a chip reads from them moved as follows. The rest of these
+notes gives the figures of 2.1 (``power_dev``) and of the derivative's build before the repair (``compact_dev``).
 
 .. list-table:: Figures of the repaired builds from their sign-off reports and views
    :header-rows: 1
@@ -43,17 +43,17 @@ repair (``compact_dev``).
    * - Figure
      - Base, ``repair_base``
      - 2.1, ``power_dev``
-     - Derivative, ``repair_compact``
+     - Derivative, ``crossing_compact``
      - Derivative, ``compact_dev``
    * - Mean arrival of ``clk``, views with the pin driven, SS and FF
      - 225.95, 140.16 ps
      - 228.59, 141.53 ps
-     - 230.84, 143.22 ps
+     - 230.82, 143.18 ps
      - 229.83, 142.95 ps
    * - Setup at SS, hold at FF (worst of both modes)
      - +34.1, +10.7 ps
      - +30.9, +12.7 ps
-     - +9.5, +10.7 ps
+     - +26.3, +10.4 ps
      - +24.6, +14.1 ps
    * - Power at TT with the workload
      - 70.04 mW

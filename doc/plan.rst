@@ -1343,5 +1343,8 @@ recorded. Release 2.1 is commit ``406a1dc``, built from a clean checkout and pas
 Release 3.0, the compact derivative (Release 3.0: the compact derivative), is built beside 2.1 as the flow variant
 ``compact``. Its development build (run ``compact_dev``, run record Release 3.0: the compact derivative) passed every
 check of sign-off but ``goals``, on 70.07 mW against the power goal of 70.05 mW, and ``record``, which has no figures
-of the derivative yet. Setup held +24.6 ps at SS and hold +14.1 ps at FF on the outline of 131.220 by 87.480 um. 3.0
-is not signed off, and work on its power goes on.
+of the derivative yet. Setup held +24.6 ps at SS and hold +14.1 ps at FF on the outline of 131.220 by 87.480 um. Its
+layout of the repaired RTL (run ``crossing_compact``, commit ``22ec71d``, run record Setup margin of the compact
+derivative after the compute reset repair) gave SIGNOFF PASS at 70.04 mW, with setup +26.3 ps at SS against its own
+margin of +15 ps and hold +10.4 ps at FF, and its figures are recorded. No release run has been made of it, so 3.0
+is not signed off as a release.

@@ -55,3 +55,5 @@ compact_macro,release_3_0.rst,trial of the compact derivative with each macro cl
 function_repair,reset_repair.rst,RTL checks of the compute reset repair (commit a26c27d): design and bench and coverage (100% lines; 99.3% branches) and mutants (100% and 95%; survivor 108) and faults pass; reset_compute with its 256-trial sweep fails on the RTL of 330e22e,,,,,,,
 repair_base,reset_repair.rst,base laid out again from a26c27d on 8 threads; SIGNOFF PASS (31 passed; record within tolerance of power_dev; then --record); 70.04 mW; own checks pass; update path +132.7 ps; drop 2.20%,34.1,0,10.7,0,0,5906,37731
 repair_compact,reset_repair.rst,compact derivative laid out again from a26c27d on 7 threads; SIGNOFF PASS (31 passed; record within tolerance of compact_dev; then --record); 70.04 mW; own checks pass; setup +9.5 ps misses the derivative's +15 ps margin,9.5,0,10.7,0,0,5916,37839
+goal_before,crossing_margin.rst,sign-off timing and goals only on the compact layout of a26c27d with the new setup goal; goals fails on setup_slack_ns 0.00952 against at least 0.015 (other goals not measured under --only),9.5,0,10.7,,,,
+crossing_compact,crossing_margin.rst,compact derivative laid out from 22ec71d on 7 threads with the register port crossing repaired again at global route; SIGNOFF PASS (31 passed after --record; goal setup_slack_ns met); 70.04 mW; own checks pass; update path +129.8 ps; drop 2.30%,26.3,0,10.4,0,0,5916,37839

@@ -23,11 +23,13 @@ once, and a table access acts on the entry that it addressed (Interface, Compute
 software in one place: `TABLE_ADDR` has no reset value any more. No reset changes it, and it is undefined at power-up
 until written, so a driver must write it before the first table access, as every table load already does.
 
-From the sources of commit `a26c27d`, `make signoff-variant` built the base (8 threads, run `repair_base`) and the
-compact derivative (7 threads, run `repair_compact`) side by side. Both gave SIGNOFF PASS (31 checks each) with their
-configurations `signoff/dpd.toml` and `signoff/dpd_compact.toml`, and the project's own checks passed on both. Their
-figures are recorded in `runs/signoff.csv`, and `runs/reset_repair.rst` records the fault, the repair, its test and
-both layouts. No release run has been made of the repaired design, so release 2.1 (commit `406a1dc`) remains the
+`make signoff-variant` built the base from the sources of commit `a26c27d` (8 threads, run `repair_base`) and the
+compact derivative from those of commit `22ec71d` (7 threads, run `crossing_compact`), whose RTL differs only in a
+comment and synthesizes to the same netlist. Both gave SIGNOFF PASS (31 checks each) with their configurations
+`signoff/dpd.toml` and `signoff/dpd_compact.toml`, and the project's own checks passed on both. Their figures are
+recorded in `runs/signoff.csv`. `runs/reset_repair.rst` records the fault, the repair, its test and the layouts of
+both variants from `a26c27d`, and `runs/crossing_margin.rst` the derivative's setup margin, which that layout
+missed, and the layout that meets it. No release run has been made of the repaired design, so release 2.1 (commit `406a1dc`) remains the
 last release. It has the fault: a chip that uses 2.1 must not assert `rst_n` alone while a register access is open.
 Open items stand in `tb/pending`, which holds one row that lets the project list items, and no item is listed.
 
@@ -81,37 +83,38 @@ than with the workload, so it is not the figure that the target counts (`runs/ir
 
 ![routed dpd, compact derivative](doc/images/layout_compact.png)
 
-Routed `dpd` of the compact derivative laid out from commit `a26c27d` (run `repair_compact`), drawn from its
+Routed `dpd` of the compact derivative laid out from commit `22ec71d` (run `crossing_compact`), drawn from its
 hand-off GDS as above.
 
 Release 3.0 is the base's function on an outline of 131.220 by 87.480 um, 11,479.1 um2, which saves 2,085.2 um2
 (15.4%) of 2.1's die, for chips that take a new abstract. It is built from this checkout as the flow variant
 `compact` (`flow/compact/`, `signoff/dpd_compact.toml`), beside the base, and `make signoff` builds and signs off
-both. Its build from commit `a26c27d` (run `repair_compact`) gave SIGNOFF PASS, and the project's own checks passed.
-**3.0 is still not signed off as a release:** its functional setup at SS is +9.5 ps, under the derivative's own margin
-of +15 ps, on a crossing path of the register port whose logic the repair did not change, and no release run, views
-record or power breakdown of the derivative has been made since the repair. The earlier attempts on its power are
+both. Its build from commit `22ec71d` (run `crossing_compact`) gave SIGNOFF PASS, and the project's own checks
+passed. Its goals include its own setup margin at SS of at least +15 ps, which it meets at +26.3 ps. Its global route
+repairs the register port crossing once more against a bound lowered by 20 ps, in that session alone
+(`flow/compact/global_route_crossing.tcl`, `runs/crossing_margin.rst`). **3.0 is still not signed off as a release:**
+no release run, views record or power breakdown of the derivative has been made since the repair. The earlier attempts on its power are
 recorded in `runs/release_3_0.rst`; the third, which drives each table macro's clock buffer one stage further up the
 tree, is the compact variant's script and is in this build.
 
-| Target | 3.0 (run `repair_compact`) | Base (run `repair_base`) | State of 3.0 |
+| Target | 3.0 (run `crossing_compact`) | Base (run `repair_base`) | State of 3.0 |
 |---|---|---|---|
 | Outline: 1.5:1, at most 11,529 um2 (85% of 2.1's die), whole rows and sites, margin of eight rows | 131.220 x 87.480 um, 11,479.1 um2 (`goals` die_area_um2 PASS) | 142.722 x 95.040 um, 13,564.3 um2 | met |
 | Keep-out: NE square of a quarter of the height, whole rows, only M8/M9 power over it | 21.87 um square; no row, cell, pin or M1-M7 shape (own check) | 23.76 um | met |
 | Pins on 1.0's edges in 1.0's order, then frozen to the derivative's own interface | pins, pin_order and outline against `signoff/interface_compact.def` (`frozen` PASS) | pins, order and outline of 1.0 | met |
-| Setup at SS at least +15 ps; adaptation update at least +100 ps | +9.5 ps (func, SS), +95.0 TT, +133.8 FF; update +129.4 ps | +34.1; +132.7 | **setup missed by 5.5 ps** |
-| Hold at every corner | func +10.7 ps FF, +16.1 TT, +30.3 SS; shift +10.7 FF | +13.9; +10.7 | met |
+| Setup at SS at least +15 ps; adaptation update at least +100 ps | +26.3 ps (func, SS; `goals` setup_slack_ns PASS), +94.9 TT, +133.9 FF; update +129.8 ps | +34.1; +132.7 | met |
+| Hold at every corner | func +10.4 ps FF, +15.8 TT, +30.0 SS; shift +10.4 FF | +13.9; +10.7 | met |
 | Power at TT with the workload at most 70.05 mW | 70.04 mW | 70.04 mW | met |
 | Static drop at SS with the workload at most 2.7% per rail (`make ir-workload`); sign-off's `ir` within 3% | 2.30% VDD, 2.13% VSS at 65.54 mW; sign-off 1.87% | 2.20%, 2.00%; 1.79% | met |
-| Port skew at most 40 ps; slews repaired with 10% margin; SLVT at most 28%; no RVT | 27.4 ps; `electrical` PASS; 1.4% SLVT (514 of 37,839); no RVT | 21.4 ps; 1.4% | met |
+| Port skew at most 40 ps; slews repaired with 10% margin; SLVT at most 28%; no RVT | 27.3 ps; `electrical` PASS; 1.4% SLVT (512 of 37,839); no RVT | 21.4 ps; 1.4% | met |
 | Bit slices within one row height of their sites | 3,796 registers within 0.27 um | same | met |
 | 554 spares in 2.1's mix, every control cell within 15 um of each kind | 554 in 44 clusters; farthest control cell 14.2 um | 13.2 um | met |
 | Same RTL and synthesis at 800 ps; period 0.8 ns; 2.5 GS/s | synthesized netlist byte-identical to the base's; `goals` PASS | same | met |
 | Scan: shift, and load, capture and unload on the routed netlist | `make scan-shift` and `make scan-capture` PASS (5,274 flops, 5,155 against the RTL, 119 against the macro read data) | both PASS | met |
-| DRC and LVS | 0 markers beyond the 24,031 of the stock rules; LVS PASS | 0 beyond 21,354 | met |
+| DRC and LVS | 0 markers beyond the 24,027 of the stock rules; LVS PASS | 0 beyond 21,354 | met |
 | Views: GDS, LEF, SS/FF Liberty, netlist, STIL, SPEF, SDC | `make views FLOW_VARIANT=compact`: 22 checks pass, LEF held to `signoff/abstract_compact.lef` | 22 | met |
 
-The mean arrival of `clk` of the derivative is 230.84 ps at SS and 143.22 ps at FF (views' report with the pin
+The mean arrival of `clk` of the derivative is 230.82 ps at SS and 143.18 ps at FF (views' report with the pin
 driven), against the base's 225.95 and 140.16 ps. The integration notes give the derivative's outline, pins, straps,
 power by class and the chip's share of the drop from its build before the repair (Release 3.0, the compact
 derivative).
@@ -151,7 +154,7 @@ left one minor point as it is: the `rst_n` term in the enable of `TABLE_ADDR` ha
 
 Verification: nine bench runs pass on the RTL at 800 ps and on both netlists of each build (`bench`, `gatesim`),
 with 100% of lines and 99.3% of branches covered and 100% and 95% of the drawn mutants caught (runs `repair_base`
-and `repair_compact`). The `reset_compute` run sweeps a compute reset across a table load, a readback and a `COEF`
+and `crossing_compact`). The `reset_compute` run sweeps a compute reset across a table load, a readback and a `COEF`
 write at every `clk` edge of the access, and fails on the RTL before the repair (`runs/reset_repair.rst`). Sign-off's
 faults check plants three deliberate bugs of the saturation flag and two four-state bugs in copies, and each is
 caught. The project's own four-state simulation, scan shift and scan capture simulations, routed-design check, scan
