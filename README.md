@@ -29,8 +29,8 @@ comment and synthesizes to the same netlist. Both gave SIGNOFF PASS (31 checks e
 `signoff/dpd.toml` and `signoff/dpd_compact.toml`, and the project's own checks passed on both. Their figures are
 recorded in `runs/signoff.csv`. `runs/reset_repair.rst` records the fault, the repair, its test and the layouts of
 both variants from `a26c27d`, and `runs/crossing_margin.rst` the derivative's setup margin, which that layout
-missed, and the layout that meets it. No release run has been made of the repaired design, so release 2.1 (commit `406a1dc`) remains the
-last release. It has the fault: a chip that uses 2.1 must not assert `rst_n` alone while a register access is open.
+missed, and the layout that meets it. No release run has been made of the repaired design, so release 2.1 (commit
+`406a1dc`) remains the last release. It has the fault: a chip that uses 2.1 must not assert `rst_n` alone while a register access is open.
 Open items stand in `tb/pending`, which holds one row that lets the project list items, and no item is listed.
 
 The table gives the base's figures at commit `a26c27d` beside those of release 2.1's development build (run
@@ -93,9 +93,9 @@ both. Its build from commit `22ec71d` (run `crossing_compact`) gave SIGNOFF PASS
 passed. Its goals include its own setup margin at SS of at least +15 ps, which it meets at +26.3 ps. Its global route
 repairs the register port crossing once more against a bound lowered by 20 ps, in that session alone
 (`flow/compact/global_route_crossing.tcl`, `runs/crossing_margin.rst`). **3.0 is still not signed off as a release:**
-no release run, views record or power breakdown of the derivative has been made since the repair. The earlier attempts on its power are
-recorded in `runs/release_3_0.rst`; the third, which drives each table macro's clock buffer one stage further up the
-tree, is the compact variant's script and is in this build.
+no release run, views record or power breakdown of the derivative has been made since the repair. The earlier
+attempts on its power are recorded in `runs/release_3_0.rst`; the third, which drives each table macro's clock buffer
+one stage further up the tree, is the compact variant's script and is in this build.
 
 | Target | 3.0 (run `crossing_compact`) | Base (run `repair_base`) | State of 3.0 |
 |---|---|---|---|
