@@ -307,6 +307,7 @@ Every access is a four-phase handshake on ``reg_clk``:
 
 ``reg_ack`` rises for an access only after that access has been performed. ``reg_rdata`` is 0 whenever ``reg_ack`` is 0, and while ``reg_ack`` is high after a write.
 Every access is performed exactly once.
+A read returns the registers as they stand after the edge at which it is performed.
 An access that was performed before a compute reset acts, at the third edge of ``clk`` that samples ``rst_n`` low, is acknowledged as usual, so ``reg_ack`` can rise for it while the compute domain is in reset (see Compute reset).
 Apart from that, ``reg_ack`` does not rise while either domain is in reset.
 An access takes a few cycles of each clock to cross. A table load or readback also waits for the errors queued ahead of it (one ``clk`` cycle each).
@@ -377,8 +378,8 @@ A write to ``STATUS`` with bit 0 set clears ``GROUP_MISMATCH``. A mismatch in th
 both, at either end of the range (see Error return and adaptation). It is set at the edge before the error's write,
 so at edge ``A+6`` for an error accepted at edge ``A`` into an idle queue. Table loads and readbacks never set it, nor
 do errors discarded while ``CONTROL.ADAPT_ENABLE`` is 0 or dropped by a compute reset. The one exception is an error
-whose write would fall at the edge at which a compute reset acts: it has set the flag at the edge before, so a read of
-``STATUS`` performed at that edge can see it.
+whose write would fall at the edge at which a compute reset acts: it sets the flag at the edge before the reset acts,
+and a read of ``STATUS`` performed at that edge can see it.
 A write to ``STATUS`` with bit 1 set clears ``SATURATED``, and a clamp at the edge of the clearing write sets it again.
 Each bit is cleared only by a 1 in its own position, so a write of 1 to bit 0 leaves ``SATURATED`` as it is and a
 write of 1 to bit 1 leaves ``GROUP_MISMATCH`` as it is.
